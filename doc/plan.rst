@@ -549,7 +549,10 @@ The tile takes 1.0% and the top 2.0%, 3.0% per rail in total (6.3 mV and 12.6 mV
 The tile's grid has M1 rails with M2 followpins on every row, M5 straps and M6 straps, and the M6 straps are the tile's power pins.
 The top's grid adds M7, M8 and M9 straps over the whole die.
 The M7 straps land on each tile's M6 straps, and each SRAM's M4 pins are reached through M5 and M6 straps over the macro.
-The top is fed at source points on its M9 straps, one for each rail every 50 um in both directions, which stand for the bumps of the chip.
+The top is fed at the bumps of the chip, one for each rail every 50 um in both directions, with the ``VSS`` grid offset by 25 um in x and y from the ``VDD`` grid.
+Each bump is taken as a pad 16 um square over the M9 straps.
+It feeds every strap of its rail that lies under it, at points 4 um apart along the strap, because a single point would force the bump's whole current through one spot of the thin M9.
+``flow/scripts/cluster_bumps.tcl`` writes these points for sign-off from the top's floorplan (``make cluster-bumps``), 63 bumps with 455 points on ``VDD`` and 56 bumps with 374 points on ``VSS``.
 
 The SRAM models carry no power, so each SRAM is taken at 5 mW, 40 mW for the eight.
 This figure is an estimate and is marked as one wherever it enters a result.
@@ -573,5 +576,7 @@ Chains      Clock      Path
 Chains never cross clock domains, and no chain ends on a synchronizer's first stage.
 A lockup latch is placed wherever a chain passes between levels, which is at every tile's scan outputs and between the top's segment and PE 0.
 Each tile has eight chains of 1,129 flops (run tile-place-4).
-The top's chains are not stitched yet, and an eighth of its 13,542 flops (run cluster-synth-1), less those on ``pclk``, is about 1,680 for each of chains 0 to 7.
-A full load then takes about 10,700 shift cycles (8 x 1,129 + 1,680), which is 107 us at 100 MHz.
+The top's chains are stitched by ``flow/scripts/cluster_scan_stitch.tcl`` after its first global placement.
+It splits the top's ``clk`` flops into eight horizontal bands of equal length and runs each band in columns from east to west, so that the segment ends near PE 0's chain inputs on the west side.
+In the top placed for this pass, chains 0 to 7 hold 1,663 or 1,664 of the top's 13,305 ``clk`` flops each, and chain 8 holds its 87 ``pclk`` flops.
+A full load then takes about 10,700 shift cycles (8 x 1,129 + 1,664), which is 107 us at 100 MHz.

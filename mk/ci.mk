@@ -14,11 +14,11 @@ ci:
 	@$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-flow
 	@echo "ci: 2 passed, 0 failed"
 
-# Lock, design, bench and mutants at both levels
+# Lock, design, bench and coverage at both levels, and mutants at the top
 ci-function:
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/vpe_cluster.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/signoff_cluster
-	signoff run signoff/vpe_tile.toml --only lock,design,bench -j 4 --out $(CI_DIR)/signoff_tile
+	signoff run signoff/vpe_cluster.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/signoff_cluster
+	signoff run signoff/vpe_tile.toml --only lock,design,bench,coverage -j 4 --out $(CI_DIR)/signoff_tile
 
 # The tile through global placement, the top's floorplan, their checks, and both levels' constraints
 ci-flow: tile-gp-check ci-tile-views

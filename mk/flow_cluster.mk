@@ -3,7 +3,8 @@
 CLUSTER_VERILOG ?= $(addprefix rtl/,vpe_cluster.v vpe_apb_slave.v vpe_cfg_bus.v vpe_fill_dist.v vpe_drain_merge.v \
   vpe_chain_stage.v vpe_bank_feeder.v vpe_sram.v vpe_sync.v vpe_reset_sync.v vpe_clock_gate.v)
 CLUSTER_WORK ?= $(CURDIR)/build/flow/vpe_cluster
-CLUSTER_TILE_VIEWS ?= $(CURDIR)/build/flow/vpe_tile/abstract
+CLUSTER_TILE_VIEWS ?= $(CURDIR)/build/flow/vpe_tile_route/abstract
+CLUSTER_THREADS ?= 8
 CLUSTER_STAMPS = $(CLUSTER_WORK)/stamps
 CLUSTER_RESULTS = $(CLUSTER_WORK)/results/asap7/vpe_cluster/base
 FLOW_HOME ?= /opt/orfs/flow
@@ -16,7 +17,7 @@ CLUSTER_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   WORK_HOME=$(CLUSTER_WORK) \
   TILE_VIEWS=$(CLUSTER_TILE_VIEWS) \
   CLUSTER_VERILOG="$(abspath $(CLUSTER_VERILOG))" \
-  NUM_CORES=4 \
+  NUM_CORES=$(CLUSTER_THREADS) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*'
 
 # Inputs whose contents decide each stage
@@ -24,7 +25,12 @@ CLUSTER_SYNTH_INPUTS = $(CLUSTER_VERILOG) constraints/vpe_cluster.sdc flow/vpe_c
   flow/scripts/tile_scan_swap.tcl $(wildcard $(CLUSTER_TILE_VIEWS)/vpe_tile*.lib)
 CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_STAMPS)/synth $(wildcard $(CLUSTER_TILE_VIEWS)/vpe_tile*.lef) \
   flow/scripts/cluster_die.tcl flow/scripts/cluster_macros.tcl flow/scripts/cluster_pins.tcl flow/scripts/cluster_pdn.tcl
-CLUSTER_PLACE_INPUTS = $(CLUSTER_STAMPS)/floorplan flow/scripts/cluster_place_report.tcl
+CLUSTER_PLACE_INPUTS = $(CLUSTER_STAMPS)/floorplan flow/scripts/cluster_place_report.tcl flow/scripts/cluster_scan_stitch.tcl \
+  flow/scripts/connect_supplies.tcl
+CLUSTER_CTS_INPUTS = $(CLUSTER_STAMPS)/place flow/scripts/cluster_cts_sram.tcl flow/scripts/cluster_cts.tcl \
+  flow/scripts/tile_wire_rc.tcl
+CLUSTER_GRT_INPUTS = $(CLUSTER_STAMPS)/cts flow/scripts/cluster_route_setup.tcl
+CLUSTER_ROUTE_INPUTS = $(CLUSTER_STAMPS)/grt flow/scripts/cluster_layer_rc.tcl
 
 # Run a stage unless its inputs hash to the stamp of its last good run and its database is there
 # $(1) stage, $(2) input files, $(3) ORFS targets, $(4) database. A stage that fails leaves no stamp.
@@ -38,11 +44,12 @@ cluster_stage = mkdir -p $(CLUSTER_STAMPS); \
     $(CLUSTER_ORFS) $(3) && echo $$hash > $(CLUSTER_STAMPS)/$(1); \
   fi
 
-.PHONY: cluster-views cluster-synth cluster-floorplan cluster-place cluster-check-floorplan cluster-clean
+.PHONY: cluster-views cluster-synth cluster-floorplan cluster-place cluster-check-floorplan cluster-clean \
+  cluster-cts cluster-grt cluster-route
 
 # Check the tile views
-# The default views come from the tile's own placed database, so they are built first.
-cluster-views: $(if $(filter $(CURDIR)/build/flow/vpe_tile/abstract,$(CLUSTER_TILE_VIEWS)),tile-abstract)
+# The default views come from the routed tile, so they are built first.
+cluster-views: $(if $(filter $(CURDIR)/build/flow/vpe_tile_route/abstract,$(CLUSTER_TILE_VIEWS)),tile-route-abstract)
 	@test -f $(CLUSTER_TILE_VIEWS)/vpe_tile.lef || { echo "cluster-views: no tile LEF in $(CLUSTER_TILE_VIEWS)"; exit 1; }
 	@ls $(CLUSTER_TILE_VIEWS)/vpe_tile*.lib >/dev/null 2>&1 || { echo "cluster-views: no tile Liberty in $(CLUSTER_TILE_VIEWS)"; exit 1; }
 
@@ -58,6 +65,18 @@ cluster-floorplan: cluster-synth
 cluster-place: cluster-floorplan
 	@$(call cluster_stage,place,$(CLUSTER_PLACE_INPUTS),do-place,$(CLUSTER_RESULTS)/3_place.odb)
 
+# Clock tree with repair
+cluster-cts: cluster-place
+	@$(call cluster_stage,cts,$(CLUSTER_CTS_INPUTS),do-cts,$(CLUSTER_RESULTS)/4_cts.odb)
+
+# Global route with repair
+cluster-grt: cluster-cts
+	@$(call cluster_stage,grt,$(CLUSTER_GRT_INPUTS),do-5_1_grt,$(CLUSTER_RESULTS)/5_1_grt.odb)
+
+# Detailed route, fill and the final database with its GDS
+cluster-route: cluster-grt
+	@$(call cluster_stage,route,$(CLUSTER_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish,$(CLUSTER_RESULTS)/6_final.odb)
+
 # Hold the placed database to the floorplan
 cluster-check-floorplan: cluster-place
 	CLUSTER_ODB=$(CLUSTER_RESULTS)/3_place.odb openroad -no_init -no_splash -threads 4 -exit \
@@ -65,3 +84,10 @@ cluster-check-floorplan: cluster-place
 
 cluster-clean:
 	rm -rf $(CLUSTER_WORK)
+
+# Bump feed points for sign-off's drop analysis, from the top's floorplan
+.PHONY: cluster-bumps
+cluster-bumps: cluster-floorplan
+	CLUSTER_ODB=$(CLUSTER_RESULTS)/2_floorplan.odb CLUSTER_BUMPS_OUT=build/cluster_bumps.toml \
+	  openroad -no_init -no_splash -threads 4 -exit flow/scripts/cluster_bumps.tcl
+	(echo "[power]"; cat build/cluster_bumps.toml) > signoff/vpe_cluster.bumps.toml

@@ -1,6 +1,7 @@
 # PE tile flow from the clock tree through routing
 
 TILE_ROUTE_WORK ?= build/flow/vpe_tile_route
+TILE_ROUTE_THREADS ?= 8
 TILE_ROUTE_RESULTS = $(TILE_ROUTE_WORK)/results/asap7/vpe_tile/base
 TILE_ROUTE_STAMPS = $(TILE_ROUTE_WORK)/stamps
 TILE_ROUTE_CONFIG = $(TILE_ROUTE_WORK)/config.mk
@@ -11,7 +12,7 @@ TILE_ROUTE_ORFS = $(MAKE) -j1 --no-print-directory -C $(TILE_FLOW_HOME) \
 	WORK_HOME=$(abspath $(TILE_ROUTE_WORK)) \
 	TILE_VERILOG="$(abspath $(TILE_VERILOG))" \
 	DONT_USE_CELLS="$(TILE_DONT_USE)" \
-	NUM_CORES=4
+	NUM_CORES=$(TILE_ROUTE_THREADS)
 
 # Copy the placed tile beside a wrapper config
 # The placement flow's folder is only read here, and its stages are not run again for the route.
@@ -20,7 +21,7 @@ TILE_ROUTE_COPY = mkdir -p $(TILE_ROUTE_RESULTS) \
 	&& cp $(addprefix $(TILE_RESULTS)/,1_2_yosys.v 1_synth.sdc 2_floorplan.sdc 3_place.odb 3_place.sdc) $(TILE_ROUTE_RESULTS)/
 
 # Stage inputs
-TILE_CTS_INPUTS = flow/vpe_tile/config.mk flow/vpe_tile/route.mk flow/scripts/tile_cts.tcl \
+TILE_CTS_INPUTS = flow/vpe_tile/config.mk flow/vpe_tile/route.mk flow/scripts/tile_cts.tcl flow/scripts/tile_clock_gates.tcl \
 	flow/scripts/tile_wire_rc.tcl constraints/vpe_tile.sdc mk/flow_tile_route.mk $(TILE_STAMPS)/place.done
 TILE_GRT_INPUTS = flow/vpe_tile/route.mk flow/scripts/tile_route_setup.tcl
 TILE_ROUTE_INPUTS = flow/vpe_tile/route.mk
@@ -56,3 +57,17 @@ tile-route-report: tile-route
 .PHONY: tile-route-picture
 tile-route-picture: tile-route
 	$(call layout_picture,$(TILE_ROUTE_RESULTS)/6_final.odb,runs/vpe_tile_routed.png,400,480)
+
+# Views of the routed tile for the top, one corner a session
+# The flow's SDC has no set_driving_cell, so the views carry no port driver.
+TILE_ROUTE_ABSTRACT = $(TILE_ROUTE_WORK)/abstract
+tile_route_abstract_run = mkdir -p $(TILE_ROUTE_ABSTRACT) \
+	&& $(TILE_ROUTE_ORFS) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=slow \
+	&& mv $(TILE_ROUTE_RESULTS)/vpe_tile_slow.lib $(TILE_ROUTE_ABSTRACT)/vpe_tile_slow.lib \
+	&& $(TILE_ROUTE_ORFS) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=fast \
+	&& mv $(TILE_ROUTE_RESULTS)/vpe_tile_fast.lib $(TILE_ROUTE_ABSTRACT)/vpe_tile_fast.lib \
+	&& $(TILE_ROUTE_ORFS) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=typical \
+	&& mv $(TILE_ROUTE_RESULTS)/vpe_tile_typical.lib $(TILE_ROUTE_ABSTRACT)/vpe_tile_typical.lib \
+	&& cp $(TILE_ROUTE_RESULTS)/vpe_tile.lef $(TILE_ROUTE_ABSTRACT)/vpe_tile.lef
+
+$(eval $(call tile_route_stage,route-abstract,mk/flow_tile_route.mk,route,$(tile_route_abstract_run),$(TILE_ROUTE_ABSTRACT)/vpe_tile.lef))

@@ -36,10 +36,31 @@ One run scales ``clk`` by 1.7, so that the APB handshake is seen to hold an acce
    "seed 1, bench of 50ae1e4", 21, 13
    "seed 1, bench of 20bfe8d", 29, 19
    "seed 2, bench of 20bfe8d", 30, 20
+   "seed 1, bench of a7a7a1f", 29, 19
 
 Two survivors of seed 1 remain.
 An inverted clock on one drain buffer entry's clock gate changes nothing in zero-delay simulation, because the merge never reads an entry in the cycle it is written.
 A fixed-priority read arbiter in PE 6 changes only the order of SRAM reads between contexts, which the interface leaves free, and the issue rate stayed at 1000 per 1000 cycles.
+
+Coverage
+--------
+
+Sign-off's coverage check counts the lines and branches of the RTL that the twelve runs reach together, with all instances of a module counted as one.
+Its bar is 90% of each.
+Both levels were at 100% the first time the check ran, on the RTL and bench of commit a7a7a1f, so nothing was added to the bench for it.
+
+.. csv-table::
+   :header: Level, Lines, Branches, Command
+
+   ``vpe_cluster``, "703 of 703, 100%", "307 of 307, 100%", ``signoff run signoff/vpe_cluster.toml --only coverage``
+   ``vpe_tile``, "406 of 406, 100%", "165 of 165, 100%", ``signoff run signoff/vpe_tile.toml --only coverage``
+
+The tile's figures come from the same bench, which reaches the tile as ``u_pe0`` to ``u_pe7`` of the cluster.
+No line or branch is left uncovered, and neither configuration excludes any code from the count.
+
+``make ci`` runs the coverage check at both levels in its function half, so a bench or RTL change that drops either figure below 90% fails CI.
+In ``make ci-function`` on commit a7a7a1f with ``CI_JOBS=4``, the check took 108 s at the top and 129 s at the tile, and the whole function half took 14 min 41 s, most of it in the mutant runs.
+The same run gave 26.0 s of simulation for the twelve bench runs and the mutant figures of seed 1 in the table above.
 
 Figures
 -------

@@ -16,3 +16,152 @@ Each check that the project writes was run once on an input that it must reject.
 
 On the placed top the same check also reports 13,454 unconstrained endpoints, the scan inputs of the top's flops, because the top's chains are not stitched yet.
 CI runs the check on the tile alone, which is stitched.
+
+Four-state reset check
+----------------------
+
+``make xcheck`` simulates the cluster RTL in Icarus Verilog with the clock gate and SRAM models, starting from unknown flops.
+Both clocks run from time zero (``clk`` at 1.176 ns, ``pclk`` at 5 ns with its edges off the ``clk`` grid), and ``rst_n`` and ``presetn`` are held low for 4 ``pclk`` cycles, which is 15 ``clk`` cycles.
+From four cycles of each clock after the release, every control output of the top and the control outputs of all eight tiles (``act_in_ready``, ``rd_req_valid``, ``res_valid``, ``res_drain``, ``fwd_crd_out_valid``) are sampled at each falling clock edge for 400 ``clk`` cycles.
+The drain is stalled for the first 100 of them, after which eight activation tokens, two fill words and three APB accesses are sent.
+On the RTL of commit a7a7a1f it printed::
+
+    xcheck: 50 of 59 clk control outputs unknown in the first cycle
+    xcheck: 8 tokens and 2 fill words taken, ID reads 0x56504501, unmapped write PSLVERR 1
+    xcheck: 400 clk and 94 pclk samples, 0 unknown
+    XCHECK PASS
+
+The bad input was a copy of ``vpe_drain_merge.v`` whose drain output flag (``output_first``, which drives ``drain_valid``) had its reset removed, passed with ``XCHECK_RTL_OVERRIDE``.
+The check failed at the first sample, and the make target exited with 2::
+
+    xcheck: rtl/vpe_drain_merge.v replaced by .../bad_rtl/vpe_drain_merge.v
+    xcheck: FAIL drain_tag[0] is x at clk cycle 33 (38.808 ns)
+    xcheck: FAIL drain_valid is x at clk cycle 33 (38.808 ns)
+    xcheck: 400 clk and 94 pclk samples, 800 unknown
+    XCHECK FAIL
+
+A copy of ``vpe_picker.v`` whose ``act_in_ready`` never leaves the unknown state failed on all eight tiles' ``act_in_ready``, and later on a time-out because no token was taken.
+An override folder holding a file with no counterpart in ``rtl/`` fails before compiling.
+
+Only one reset sequence is run, with both resets together. A reset of one domain alone and a pulse of exactly four ``clk`` cycles on ``rst_n`` are not simulated here.
+
+Vt share
+--------
+
+``make vt-share VT_DB=...`` counts the standard cells of a database by the flavour suffix of their ASAP7 master (``_R``, ``_L``, ``_SL``).
+Taps, fill and decaps (LEF classes CORE WELLTAP and CORE SPACER) and macros are left out, and tie cells are counted.
+A cell of any other flavour fails the check.
+
+================================ ========== ========= ========= ======== ========
+Database                         Cells      RVT       LVT       SLVT     Result
+================================ ========== ========= ========= ======== ========
+tile, run tile-route-1           39,045     84.42%    6.55%     9.03%    PASS
+top, run cluster-place-4         34,306     83.45%    16.55%    0.00%    PASS
+tile-route-1 with RVT to SLVT    39,045     0.03%     6.55%     93.42%   FAIL
+================================ ========== ========= ========= ======== ========
+
+The bad input was a copy of the tile's globally routed database in which every RVT cell with an SLVT twin was swapped to it (32,950 cells)::
+
+    vt_share: RVT 0.03%, at least 30%, missed
+    vt_share: SLVT 93.42%, at most 35%, missed
+    vt_share: FAIL
+
+These databases are before Vt recovery, so the shares are not the hand-off figures.
+
+Utilization
+-----------
+
+``make utilization UTIL_DB=...`` prints the standard-cell area without taps and fill, the tap and fill areas, the macro area and the core area, and the utilization with and without taps.
+For the tile it judges the utilization with taps against 62% with a tolerance of 0.2 points.
+The outline's height is rounded to the nearest row pair, which can take one row (0.27 um) off a core of about 115 um and raise the utilization by up to 0.15 points, so 0.2 points cover it.
+It also checks that the die height is 1.2 times its width within one row, that the core sits in the die with equal margins within one site and is a whole number of sites wide, and that the rows fill the core.
+For the top it reports the figures alone, since the specification gives the top no utilization target.
+
+On the tile of run tile-route-1 it printed::
+
+    utilization: standard cells 39045, 6610.7 um2 without taps and fill
+    utilization: taps 43.4 um2, fill and decaps 0.0 um2, macros 0.0 um2
+    utilization: 60.62% of cells without taps, 61.02% with taps, 61.02% with taps and fill
+    utilization: die height 115.560 um is 1.2 x width -0.043 um, within one row (0.270 um), met
+    utilization: PASS
+
+On the top of run cluster-place-4 it printed 6,771.4 um2 of cells, 495.5 um2 of taps and 100,296.5 um2 of macros in a core of 152,174.6 um2, which is 14.01% with taps of the 51,878.1 um2 outside the macros.
+
+It was run on three bad copies of the tile of run tile-route-1:
+
+==================================================== =================================================================
+Bad input                                            What it printed
+==================================================== =================================================================
+2,000 unconnected BUFx2 cells added                  ``62.36% with taps, target 62.0%, at most 62.2%, missed``
+the ten highest rows removed                         ``rows cover 10647.7 of the core's 10904.9 um2, missed``
+the die widened by 1.08 um on the east side          ``die height 115.560 um is 1.2 x width -1.339 um, beyond one row``,
+                                                     and the core off centre
+==================================================== =================================================================
+
+Each ended with ``utilization: FAIL`` and exit status 2 from make.
+
+Clock arrival and skew
+----------------------
+
+``make clock-report CLOCK_DB=... CLOCK_LEVEL=vpe_tile`` (or ``vpe_cluster``) runs one OpenROAD session per corner, slow and then fast, each with that corner's Liberty files alone.
+It reads the level's SDC in ``func`` mode against the built tree, propagates the clocks, and takes the wires from ``CLOCK_SPEF`` if given, else from global routing if the database holds it, else from placement.
+For each clock it reports the earliest, mean and latest arrival of the rising edge at the registers' clock pins, midway between the early and late arrivals of the 5% derates, and the derated range.
+The skew is the spread of those arrivals, judged against ``CLOCK_SKEW_LIMIT`` percent of the clock's period (5% unless you give another).
+Macro clock pins in the top are listed apart and not judged.
+The report follows each clock through buffers and clock gates only, and fails when a cell that drives a load, such as an inverter, sits on the clock network.
+For the top, ``CLOCK_TILE_VIEWS`` names the folder of the tile's Liberty views.
+
+On the tile of run tile-route-1, with wires from global routing, it printed::
+
+    clock_report: clk has 568 dummy loads
+    clock_report: clk slow arrival min 358.26 mean 385.85 max 420.43 ps
+    clock_report: clk slow derated arrival 330.63 to 451.60 ps
+    clock_report: clk slow skew 62.17 ps, at most 58.80 ps (5.0% of the period), missed
+    clock_report: clk fast arrival min 188.30 mean 201.60 max 218.32 ps
+    clock_report: clk fast skew 30.03 ps, at most 58.80 ps (5.0% of the period), met
+    clock-report: FAIL
+
+So the tile's tree misses the 5% skew limit at the slow corner by 3.4 ps.
+The earliest and latest registers are queue entries behind clock gates (``queue[4].a_queue.entry[0]`` and ``queue[5].a_queue.entry[3]``), as in the record *Tile clock tree and routing*.
+The arrivals include the BUFx2 that the ``func`` constraints put on the ``clk`` port.
+This miss stands open.
+
+The bad input was the placed top of run cluster-place-4, which has no clock tree::
+
+    clock_report: clk slow arrival min 2799.51 mean 69418.25 max 86083.18 ps
+    clock_report: clk slow skew 83283.67 ps, at most 58.80 ps (5.0% of the period), missed
+    clock_report: pclk slow skew 153.16 ps, at most 250.00 ps (5.0% of the period), met
+    clock_report: FAIL
+
+The fast corner failed the same way, and make exited with 2.
+A missing SPEF and constraints of the wrong level also failed, before any arrival was read.
+The case of a clock that reaches no register, and the SPEF path on a routed database, have not been run.
+
+Scan shift simulation
+---------------------
+
+``make scan-sim`` traces every chain of a stitched netlist from ``scan_out`` back to ``scan_in`` and checks that each scan flop is on exactly one chain.
+It then holds ``scan_en`` high, shifts a pseudo-random pattern into every ``scan_in`` at once for twice the longest chain plus 64 shifts at 10 ns, and compares each ``scan_out`` with the pattern, delayed by the chain's flop count and inverted where the chain has an odd number of inversions.
+The lockup latches are traced and counted, but they add no shift, because each is open while the clock is low.
+
+The tile netlist was written from the database of run tile-route-1 after global routing.
+Verilator built it in 39 s and ran the shift in under a second, 47 s in all.
+
+======= ===== ======= ======== ================= =======
+Chains  Flops Latches Polarity Bits compared     Result
+======= ===== ======= ======== ================= =======
+0 to 7  1,129 1       inverted 1,193 each        pass
+======= ===== ======= ======== ================= =======
+
+The same netlist under Icarus, which keeps unknown values, gave the same result with no unknown bit on any ``scan_out`` after the flush.
+Verilator has two states, so under it an unknown shows only as a wrong bit, and every flop starts from a random value.
+The top's chains are not stitched yet, so the top has not been simulated.
+
+.. csv-table::
+   :header: Check, Bad input, What it printed
+
+   ``scan_sim.tcl``, "the tile netlist with the ``SI`` pin of one flop in chain 3 left open", "``FAIL vpe_tile scan_out[3]: the chain breaks at \forward_data[2]$_DFF_P_, whose pin SI is open``"
+   ``scan_sim.tcl``, "the tile netlist with the ``SI`` nets of flop 500 of chains 2 and 6 swapped", "``FAIL chain 2 starts at scan_in[6], not at scan_in[2]``"
+   ``scan_sim.tcl``, "the tile netlist with the ``SI`` nets of flops 300 and 301 of chain 4 swapped, which leaves flop 300 in a loop of its own", "``FAIL the chains hold 9031 of 9032 scan flops, missing vpe_tile \forward_data[18]$_DFF_P_``"
+   ``vpe_scan_tb.sv``, "the tile netlist with the ``SE`` pin of flop 700 of chain 5 on a tie-low net", "``scan chain 5 length 1129 inverted, 566 of 1193 bits wrong, 0 of them unknown, first at shift 1129 (output bit 0) 1 where 0 was expected FAIL``, then ``SCAN FAIL`` and exit 1"
+   ``scan_sim.tcl``, "``SCAN_TIMEOUT=5`` on the good tile netlist", "``FAIL the build ran out of its 5 s``"

@@ -61,6 +61,43 @@ After global route, ``cfg_valid`` has 5.2 ps of setup slack at the slow corner, 
 At the slow corner the setup and hold slacks of ``cfg_valid`` add up to -17 ps, so neither delay nor a shift of its clock can close both.
 This is a property of the port budgets and the tree, not of routing, and it stays open for the constraints and the logic at the ports.
 
+Faster tree (tile-cts-3 to tile-cts-5)
+--------------------------------------
+
+The misses at the input ports come from the clock's latency more than from the logic at the ports.
+At the slow corner the sum of a port's setup and hold slack does not depend on where its register sits in the tree, and the 5% derates take about a tenth of the reference register's latency and a tenth of the capturing register's out of that sum.
+With the RVT tree the slow corner read, for ``cfg_valid``::
+
+    setup  rst_n   -> cfg_valid   -8.6 ps   reference clock 405.9 late, capture 362.6 early, setup 36.2
+    hold   cfg_sel -> cfg_valid  -36.0 ps   reference clock 355.0 early, capture 417.7 late, hold 6.7
+
+The register tree had two delay buffers at its root, added to match the gated branches, and five levels of BUFx12 at about 40 ps each.
+Three trees were built from the placement of tile-place-5, at commit a7a7a1f with the changes in the working copy.
+Run tile-cts-3 repeats the RVT tree of tile-cts-2, tile-cts-4 builds it from BUFx12 at SLVT, and tile-cts-5 also turns the 55 ICGx1 at RVT into ICGx2 at SLVT before the tree.
+
+=============================== ============== ============== ==============
+Figure                          tile-cts-3     tile-cts-4     tile-cts-5
+=============================== ============== ============== ==============
+Clock buffers                   BUFx12 RVT     BUFx12 SLVT    BUFx12 SLVT
+Clock gates                     ICGx1 RVT      ICGx1 RVT      ICGx2 SLVT
+Insertion delay, slow (ps)      270 to 376     202 to 263     180 to 242
+Skew, slow (ps)                 106.5          61.4           62.1
+Insertion delay, fast (ps)      152 to 205     127 to 177     122 to 165
+Skew, fast (ps)                 53.6           50.6           43.0
+Setup WNS before repair (ps)    -40.9          -24.95         -15.71
+Setup WNS after repair (ps)     -12.55         +0.54          -1.00
+Setup TNS after repair (ps)     -134.8         0              -1.55
+Hold WNS after repair (ps)      -22.47         -17.32         -5.66
+Hold TNS after repair (ps)      -2,123.9       -1,273.7       -287.2
+Hold endpoints found            2,441          831            684
+Design area with taps (um2)     6,615          6,473          6,467
+=============================== ============== ============== ==============
+
+Hold is the worst over both corners, as the flow's report gives it.
+The faster tree left fewer hold misses to repair and fewer hold buffers, so the area fell as well.
+What remains after tile-cts-5 sits at data inputs that go straight to a register, such as ``stream_data[95]`` and ``forward_data[34]``, so no change at the ports' logic would help them.
+The settings of tile-cts-5 went into ``flow/vpe_tile/route.mk`` and ``flow/scripts/tile_clock_gates.tcl``.
+
 Global route (tile-route-1)
 ---------------------------
 

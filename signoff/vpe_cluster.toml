@@ -1,10 +1,10 @@
-include = "signoff/vpe_cluster.limits.toml"
+include = ["signoff/vpe_cluster.limits.toml", "signoff/vpe_cluster.bumps.toml"]
 design = "design.json"
 patience = 4
 
 [vars]
-# CI points this at views of the globally placed tile
-tile_views = "build/flow/vpe_tile/abstract"
+# Views of the routed tile; CI points this at views of the globally placed tile
+tile_views = "build/flow/vpe_tile_route/abstract"
 
 [files]
 synth = "build/flow/vpe_cluster/results/asap7/vpe_cluster/base/1_2_yosys.v"
@@ -25,7 +25,7 @@ name = "fakeram_256x128"
 [[macro]]
 name = "vpe_tile"
 lef = "$tile_views/vpe_tile.lef"
-gds = "build/flow/vpe_tile/results/asap7/vpe_tile/base/6_final.gds"
+gds = "build/flow/vpe_tile_route/results/asap7/vpe_tile/base/6_final.gds"
 lib = { slow = "$tile_views/vpe_tile_slow.lib", typical = "$tile_views/vpe_tile_typical.lib", fast = "$tile_views/vpe_tile_fast.lib" }
 
 [[inserted]]

@@ -3,8 +3,8 @@ design = "designs/vpe_tile.json"
 
 [files]
 synth = "build/flow/vpe_tile/results/asap7/vpe_tile/base/1_2_yosys.v"
-odb = "build/flow/vpe_tile/results/asap7/vpe_tile/base/6_final.odb"
-gds = "build/flow/vpe_tile/results/asap7/vpe_tile/base/6_final.gds"
+odb = "build/flow/vpe_tile_route/results/asap7/vpe_tile/base/6_final.odb"
+gds = "build/flow/vpe_tile_route/results/asap7/vpe_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -66,9 +66,32 @@ export PDN_TCL = $(CLUSTER_SCRIPTS)/cluster_pdn.tcl
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(CLUSTER_SCRIPTS)/cluster_place_report.tcl
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_SCRIPTS)/connect_supplies.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CLUSTER_SCRIPTS)/cluster_scan_stitch.tcl
 export POST_RESIZE_TCL = $(CLUSTER_SCRIPTS)/connect_supplies.tcl
 
 # Routing layers
 # Signals stop at M7, and M8 and M9 carry power only.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# BUFx12 at LVT drives the tree, estimated on M5 as in the tile. The tree builder balances the tiles'
+# clock pins by the insertion delay of their timing views. The SRAMs come off the clock before the tree
+# and go onto their bank data registers' leaves after it. The tree's own repair is skipped, because the
+# port budgets have to follow the built tree first (see cluster_cts.tcl).
+export LAYER_PARASITICS_FILE = $(CLUSTER_SCRIPTS)/tile_wire_rc.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(CLUSTER_SCRIPTS)/cluster_cts_sram.tcl
+export POST_CTS_TCL = $(CLUSTER_SCRIPTS)/cluster_cts.tcl
+export CLUSTER_ROUTE_SDC = $(CLUSTER_ROOT)/constraints/vpe_cluster.sdc
+
+# Hold margin
+# As in the tile, 5 ps over the SDC's uncertainty.
+export HOLD_SLACK_MARGIN = 5
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_SCRIPTS)/cluster_route_setup.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(CLUSTER_SCRIPTS)/cluster_layer_rc.tcl

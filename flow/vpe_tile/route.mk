@@ -1,9 +1,12 @@
 # PE tile clock tree and routing settings
 
 # Clock tree
-# BUFx12 at RVT drives the tree, estimated on M5 by the wire parasitics file. The tree's own timing
-# repair is skipped, because the port budgets have to follow the built tree first (see tile_cts.tcl).
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+# BUFx12 at SLVT drives the tree, estimated on M5 by the wire parasitics file. At RVT the slow corner's
+# insertion delay reached 376 ps, and its 5% derates cost the input ports more than their budget leaves
+# (runs tile-cts-3 to tile-cts-5). The tree's own timing repair is skipped, because the port budgets have
+# to follow the built tree first (see tile_cts.tcl).
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export PRE_CTS_TCL = $(TILE_SCRIPTS)/tile_clock_gates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_SCRIPTS)/tile_cts.tcl
 export TILE_ROUTE_SDC = $(TILE_ROOT)/constraints/vpe_tile.sdc

@@ -1,0 +1,15 @@
+# Cluster SRAM clocks before the tree
+
+# Take the SRAMs' clock pins off the clock net
+# The tree builder would put the SRAMs on the macro tree with the tiles and clock them far from their
+# address and data registers. Their pins go back on the register tree after it is built.
+set ::cluster_sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  lappend ::cluster_sram_clocks [$inst getName]
+  $clock_pin disconnect
+}
+puts "cluster_cts_sram: [llength $::cluster_sram_clocks] SRAM clock pins taken off the clock net"
