@@ -153,7 +153,7 @@ Chains  Flops Latches Polarity Bits compared     Result
 0 to 7  1,129 1       inverted 1,193 each        pass
 ======= ===== ======= ======== ================= =======
 
-The same netlist under Icarus, which keeps unknown values, gave the same result with no unknown bit on any ``scan_out`` after the flush.
+The same netlist under Icarus (``SCAN_SIMULATOR=icarus``), which keeps unknown values, gave the same result with no unknown bit on any ``scan_out`` after the flush, in 2 minutes 8 seconds.
 Verilator has two states, so under it an unknown shows only as a wrong bit, and every flop starts from a random value.
 The top's chains are not stitched yet, so the top has not been simulated.
 
@@ -164,4 +164,5 @@ The top's chains are not stitched yet, so the top has not been simulated.
    ``scan_sim.tcl``, "the tile netlist with the ``SI`` nets of flop 500 of chains 2 and 6 swapped", "``FAIL chain 2 starts at scan_in[6], not at scan_in[2]``"
    ``scan_sim.tcl``, "the tile netlist with the ``SI`` nets of flops 300 and 301 of chain 4 swapped, which leaves flop 300 in a loop of its own", "``FAIL the chains hold 9031 of 9032 scan flops, missing vpe_tile \forward_data[18]$_DFF_P_``"
    ``vpe_scan_tb.sv``, "the tile netlist with the ``SE`` pin of flop 700 of chain 5 on a tie-low net", "``scan chain 5 length 1129 inverted, 566 of 1193 bits wrong, 0 of them unknown, first at shift 1129 (output bit 0) 1 where 0 was expected FAIL``, then ``SCAN FAIL`` and exit 1"
+   ``vpe_scan_tb.sv``, "the tile netlist with the ``SE`` pin of flop 700 of chain 1 on a net that nothing drives, under Icarus", "``scan chain 1 length 1129 inverted, 725 of 1193 bits wrong, 725 of them unknown, first at shift 1129 (output bit 0) x where 0 was expected FAIL``"
    ``scan_sim.tcl``, "``SCAN_TIMEOUT=5`` on the good tile netlist", "``FAIL the build ran out of its 5 s``"
