@@ -84,9 +84,10 @@ set_output_delay {*}$apb_outside -min 0 $apb_out
 
 # Scan, south
 # The specification sets no budget for scan ports. Shift gives them a quarter of its 10 ns period.
-# In func, where the flow leaves scan_en free, they take the budget of the clock's neighbouring
-# ports (activation on clk, APB on pclk), so the shift paths are repaired without a false setup miss.
-set scan_core_budget [dict get {func 470 shift 2500} $mode]
+# In func they carry no data that anyone samples, so they get the whole core period (a delay of 0).
+# PE 7's chain outputs leave from lockup latches at the falling edge and cross the die to the south
+# pins, which took 440 ps more than the activation ports' budget would leave (run cluster-place-5).
+set scan_core_budget [dict get {func 0 shift 2500} $mode]
 set scan_apb_budget 2500
 set scan_core_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core_outside -max $scan_core_budget $scan_core_in

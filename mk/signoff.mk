@@ -3,16 +3,23 @@
 SIGNOFF_TILE_OUT = build/signoff/vpe_tile
 SIGNOFF_CLUSTER_OUT = build/signoff/vpe_cluster
 SIGNOFF_JOBS ?= 8
+SIGNOFF_TILE_ODB = $(TILE_ROUTE_RESULTS)/6_final.odb
+SIGNOFF_CLUSTER_ODB = $(CLUSTER_RESULTS)/6_final.odb
 
-.PHONY: signoff signoff-tile signoff-cluster flat-timing
+.PHONY: signoff signoff-tile signoff-cluster flat-timing signoff-checks
 
 # Run the command on the routed tile, then on the routed top
-# The top's levels check reads the tile's run from its default folder.
+# The top's levels check reads the tile's run from its default folder. Only SIGNOFF PASS counts, so an
+# OPEN verdict, which exits 0, fails the target too.
 signoff-tile: tile-route tile-route-abstract
-	signoff run signoff/vpe_tile.toml -j $(SIGNOFF_JOBS)
+	@mkdir -p build
+	set -o pipefail; signoff run signoff/vpe_tile.toml -j $(SIGNOFF_JOBS) | tee build/signoff_tile.log
+	@grep -q '^SIGNOFF PASS' build/signoff_tile.log
 
 signoff-cluster: cluster-route
-	signoff run signoff/vpe_cluster.toml -j $(SIGNOFF_JOBS)
+	@mkdir -p build
+	set -o pipefail; signoff run signoff/vpe_cluster.toml -j $(SIGNOFF_JOBS) | tee build/signoff_cluster.log
+	@grep -q '^SIGNOFF PASS' build/signoff_cluster.log
 
 # Time the whole hierarchy flat
 # Both netlists and parasitics come from the two sign-off runs. Each mode and corner runs in a session of its own.
@@ -31,3 +38,34 @@ flat-timing:
 	  done; \
 	done; \
 	exit $$status
+
+# Run the project's own checks on the routed levels
+# Each check runs even when one before it fails, and the summary names every failure.
+signoff-checks:
+	@failed=""; \
+	run() { echo "signoff-checks: $$1"; shift; "$$@" || failed="$$failed $$name"; }; \
+	name=flat-timing; run "flat timing" $(MAKE) --no-print-directory flat-timing; \
+	name=scan-tile; run "scan shift, tile" $(MAKE) --no-print-directory scan-sim SCAN_LEVEL=tile \
+	  SCAN_NETLIST=$(SIGNOFF_TILE_OUT)/layout/final.v; \
+	name=scan-cluster; run "scan shift, top" $(MAKE) --no-print-directory scan-sim SCAN_LEVEL=cluster \
+	  SCAN_NETLIST=$(SIGNOFF_CLUSTER_OUT)/layout/final.v SCAN_TILE_NETLIST=$(SIGNOFF_TILE_OUT)/layout/final.v; \
+	name=xcheck; run "four-state reset" $(MAKE) --no-print-directory xcheck; \
+	name=vt-tile; run "Vt share, tile" $(MAKE) --no-print-directory vt-share VT_DB=$(SIGNOFF_TILE_ODB); \
+	name=vt-cluster; run "Vt share, top" $(MAKE) --no-print-directory vt-share VT_DB=$(SIGNOFF_CLUSTER_ODB); \
+	name=utilization; run "tile utilization" $(MAKE) --no-print-directory utilization UTIL_DB=$(SIGNOFF_TILE_ODB); \
+	name=clock-tile; run "tile clock" $(MAKE) --no-print-directory clock-report CLOCK_LEVEL=vpe_tile \
+	  CLOCK_DB=$(SIGNOFF_TILE_ODB) CLOCK_SPEF=$(SIGNOFF_TILE_OUT)/parasitics/slow.spef; \
+	name=clock-cluster; run "top clock" $(MAKE) --no-print-directory clock-report CLOCK_LEVEL=vpe_cluster \
+	  CLOCK_DB=$(SIGNOFF_CLUSTER_ODB) CLOCK_TILE_VIEWS=$(TILE_ROUTE_ABSTRACT); \
+	if [ -n "$$failed" ]; then echo "signoff-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff-checks: PASS"
+
+# Rebuild both levels from a clean checkout, sign them off and run the own checks
+# A miss in one step does not stop the next, so one run shows every open item.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory signoff-cluster || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see the lines above"; exit 1; fi; \
+	echo "signoff: both levels and the own checks passed"

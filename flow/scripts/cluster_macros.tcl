@@ -31,26 +31,44 @@ if {[lsort -integer [dict keys $tiles]] ne {0 1 2 3 4 5 6 7} || [lsort -integer 
   error "cluster_macros: expected tiles and SRAMs 0 to 7, found [dict keys $tiles] and [dict keys $srams]"
 }
 
-# Check the layers of the tile's side pins
-# In R180 a tile with side pins on both M4 and M6 cannot have both on tracks, because the two grids
-# mirror onto positions 8 nm apart, and place_macro would stop with MPL-0005. Such a tile is placed
-# exactly where every M4 and M6 pin lies 4 nm off a track that still crosses it: its upper right
-# corner 24 nm past a multiple of 0.048 um in x, and 28 nm past a multiple of 0.192 um in y.
-set side_layers {}
-foreach mterm [[$db findMaster vpe_tile] getMTerms] {
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      set layer [[$box getTechLayer] getName]
-      if {$layer in {M4 M6} && $layer ni $side_layers} {
-        lappend side_layers $layer
-      }
+# Find the pin layers' track grids
+# The tile's side pins and the SRAM's pins sit on M4 tracks and the tile's north pins on M5 tracks, in the
+# macro's own frame. A macro
+# turned R180 keeps them on the top's tracks only if its far corner lands where the mirrored grid meets
+# the top's: its origin must then be 2 x offset - size modulo the pitch (x for M5, y for M4).
+set dbu [$block getDbUnitsPerMicron]
+proc cluster_track_grid {block layer_name} {
+  foreach grid [$block getTrackGrids] {
+    if {[[$grid getTechLayer] getName] ne $layer_name} {
+      continue
     }
+    if {$layer_name eq "M4"} {
+      set positions [$grid getGridY]
+    } else {
+      set positions [$grid getGridX]
+    }
+    return [list [lindex $positions 0] [expr {[lindex $positions 1] - [lindex $positions 0]}]]
   }
+  error "cluster_macros: no track grid on $layer_name"
 }
-set mixed [expr {[llength $side_layers] == 2}]
-if {$mixed} {
-  puts "cluster_macros: tile side pins on M4 and M6, so the R180 tiles sit 4 nm off both track grids"
+lassign [cluster_track_grid $block M4] m4_offset m4_pitch
+lassign [cluster_track_grid $block M5] m5_offset m5_pitch
+set tile_width_dbu [[$db findMaster vpe_tile] getWidth]
+set tile_height_dbu [[$db findMaster vpe_tile] getHeight]
+
+# Snap a location in um to a residue of the pitch, in database units
+proc cluster_snap {value_um residue pitch dbu} {
+  set value [expr {round($value_um * $dbu)}]
+  set base [expr {$value - (($value - $residue) % $pitch + $pitch) % $pitch}]
+  if {$value - $base > $pitch / 2} {
+    incr base $pitch
+  }
+  return [expr {double($base) / $dbu}]
 }
+set r180_x_residue [expr {((2 * $m5_offset - $tile_width_dbu) % $m5_pitch + $m5_pitch) % $m5_pitch}]
+set r180_y_residue [expr {((2 * $m4_offset - $tile_height_dbu) % $m4_pitch + $m4_pitch) % $m4_pitch}]
+set sram_r180_y_residue [expr {((2 * $m4_offset - [[$db findMaster fakeram_256x128] getHeight]) % $m4_pitch + $m4_pitch) % $m4_pitch}]
+puts "cluster_macros: M4 tracks at $m4_offset + n x $m4_pitch and M5 at $m5_offset + n x $m5_pitch (database units)"
 
 # Rows from the south
 set bottom_y $channel
@@ -66,17 +84,16 @@ for {set column 0} {$column < 4} {incr column} {
   set x [expr {$channel + $column * ($tile_width + $channel)}]
   set upper [expr {7 - $column}]
   puts [format "cluster_macros: column %d at x %.3f, PE %d and PE %d" $column $x $column $upper]
-  place_macro -macro_name [dict get $tiles $column] -location [list $x $bottom_y] -orientation R0
-  if {$mixed} {
-    set exact_x [expr {0.024 - $tile_width + round(($x + $tile_width - 0.024) / 0.048) * 0.048}]
-    set exact_y [expr {0.028 - $tile_height + round(($top_y + $tile_height - 0.028) / 0.192) * 0.192}]
-    set location [list [format %.3f $exact_x] [format %.3f $exact_y]]
-    place_macro -macro_name [dict get $tiles $upper] -location $location -orientation R180 -exact
-  } else {
-    place_macro -macro_name [dict get $tiles $upper] -location [list $x $top_y] -orientation R180
-  }
-  place_macro -macro_name [dict get $srams $column] -location [list [expr {$x + $tile_width - $sram_width}] $sram_y] -orientation R0
-  place_macro -macro_name [dict get $srams $upper] -location [list $x $sram_y] -orientation R180
+  set x_r0 [cluster_snap $x 0 $m5_pitch $dbu]
+  set y_r0 [cluster_snap $bottom_y 0 $m4_pitch $dbu]
+  place_macro -macro_name [dict get $tiles $column] -location [list $x_r0 $y_r0] -orientation R0 -exact
+  set x_r180 [cluster_snap $x $r180_x_residue $m5_pitch $dbu]
+  set y_r180 [cluster_snap $top_y $r180_y_residue $m4_pitch $dbu]
+  place_macro -macro_name [dict get $tiles $upper] -location [list $x_r180 $y_r180] -orientation R180 -exact
+  set y_sram_r0 [cluster_snap $sram_y 0 $m4_pitch $dbu]
+  set y_sram_r180 [cluster_snap $sram_y $sram_r180_y_residue $m4_pitch $dbu]
+  place_macro -macro_name [dict get $srams $column] -location [list [expr {$x + $tile_width - $sram_width}] $y_sram_r0] -orientation R0 -exact
+  place_macro -macro_name [dict get $srams $upper] -location [list $x $y_sram_r180] -orientation R180 -exact
 }
 
 # Keep the channels beside the tiles for routing

@@ -1,0 +1,57 @@
+Top clock tree and routing
+==========================
+
+The top was taken from synthesis through routing in this first full pass, against the tile's timing views of run tile-route-2.
+Its placement read the views written from the tile's clock-tree database, and its clock tree and global route read those written from the tile's globally routed database, because the tile was still in detailed routing.
+Both give the tile the same clock insertion delay (230.5 ps at the slow corner and 156.7 ps at the fast one) and the same LEF.
+The views of the routed tile replace them for sign-off.
+
+Scan outputs at placement (cluster-place-5)
+-------------------------------------------
+
+With the top's chains stitched, the placement report read a setup WNS of -357.3 ps at the slow corner::
+
+    Startpoint: u_pe7 (falling edge-triggered flip-flop clocked by clk)
+    Endpoint: scan_out[1] (output port clocked by clk)
+                 0.0  588.0  588.0   clock clk (fall edge)
+     1   19.0   91.5  223.2  811.2 v u_pe7/scan_out[1] (vpe_tile)
+                93.3   29.8 1028.3 v scan_out[1] (out)
+                     -470.0  671.0   output external delay
+                            -357.3   slack (VIOLATED)
+
+PE 7's chain outputs leave from lockup latches at the falling edge in the north-west corner, and the scan output pins are on the south edge.
+The constraints gave the scan ports the activation ports' budget of 470 ps in ``func``, where nothing samples them.
+They now get the whole core period in ``func`` (a delay of 0) and keep a quarter of the 10 ns period in ``shift``.
+
+Clock tree (cluster-cts-1)
+--------------------------
+
+The tree builder put the eight tiles and the 82 clock gates on the macro tree and balanced the register tree to them with a chain of delay buffers at its root::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 101 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 1029 sinks.
+
+    slow:  489.97  819.03 latency   329.06 skew
+    fast:  287.59  428.11 latency   140.52 skew
+
+The spread comes from the register tree over the whole die, whose longest branches end in wire buffers and leaves of 65 to 85 ps, and from the gated branches of the drain merge and the feeders.
+Repair then found 272 setup and 2,644 hold endpoints and inserted 8,284 hold buffers, which left setup at WNS -59.53 ps, TNS -72.89 ps and hold at +1.48 ps.
+
+An earlier trial from the tile's placed views, whose clock insertion delay read 752.6 ps, built delay chains of over 100 buffers and reached 5,007 ps of latency, so the tree builder takes the views' insertion delay at face value.
+
+Pin access of the turned tiles (cluster-route-1)
+------------------------------------------------
+
+Global routing stopped in its pin access::
+
+    [ERROR DRT-0073] No access point for u_pe4/act_in_data[0] (vpe_tile).
+
+The side pins of the R180 tiles were 4 nm off the M4 tracks.
+The tile's pins lie on its own tracks (M4 at 12 + 48 n nm in y), and a tile turned R180 keeps them there only if its origin is 2 x 12 nm less its height, modulo 48 nm, which ``place_macro`` did not do.
+``flow/scripts/cluster_macros.tcl`` now reads the track grids of M4 and M5 and snaps each tile and SRAM to the origin its orientation needs.
+A check of every macro pin against its layer's tracks read::
+
+    before:  pins 7320 off-track 1152
+    after:   pins 7320 off-track 0
+
+The top was then placed again from its floorplan.
