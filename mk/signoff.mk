@@ -30,8 +30,8 @@ flat-timing:
 	  for corner in slow fast; do \
 	    echo "flat-timing: $$mode $$corner"; \
 	    FLAT_CORNER=$$corner SIGNOFF_MODE=$$mode FLOW_HOME=$(FLOW_HOME) \
-	    FLAT_TILE_NETLIST=$(SIGNOFF_TILE_OUT)/layout/final.v FLAT_TILE_SPEF=$(SIGNOFF_TILE_OUT)/parasitics/$$corner.spef \
-	    FLAT_TOP_NETLIST=$(SIGNOFF_CLUSTER_OUT)/layout/final.v FLAT_TOP_SPEF=$(SIGNOFF_CLUSTER_OUT)/parasitics/$$corner.spef \
+	    FLAT_TILE_NETLIST=$(SIGNOFF_TILE_OUT)/layout/final.v FLAT_TILE_SPEF=$(SIGNOFF_TILE_OUT)/parasitics/$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi).spef \
+	    FLAT_TOP_NETLIST=$(SIGNOFF_CLUSTER_OUT)/layout/final.v FLAT_TOP_SPEF=$(SIGNOFF_CLUSTER_OUT)/parasitics/$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi).spef \
 	      sta -no_init -no_splash -threads 4 -exit flow/scripts/flat_timing.tcl > build/flat/$$mode-$$corner.log 2>&1 \
 	      || status=1; \
 	    grep '^flat_timing:' build/flat/$$mode-$$corner.log || { echo "flat-timing: no verdict in build/flat/$$mode-$$corner.log"; status=1; }; \
@@ -54,7 +54,7 @@ signoff-checks:
 	name=vt-cluster; run "Vt share, top" $(MAKE) --no-print-directory vt-share VT_DB=$(SIGNOFF_CLUSTER_ODB); \
 	name=utilization; run "tile utilization" $(MAKE) --no-print-directory utilization UTIL_DB=$(SIGNOFF_TILE_ODB); \
 	name=clock-tile; run "tile clock" $(MAKE) --no-print-directory clock-report CLOCK_LEVEL=vpe_tile \
-	  CLOCK_DB=$(SIGNOFF_TILE_ODB) CLOCK_SPEF=$(SIGNOFF_TILE_OUT)/parasitics/slow.spef; \
+	  CLOCK_DB=$(SIGNOFF_TILE_ODB) CLOCK_SPEF=$(SIGNOFF_TILE_OUT)/parasitics/SS.spef; \
 	name=clock-cluster; run "top clock" $(MAKE) --no-print-directory clock-report CLOCK_LEVEL=vpe_cluster \
 	  CLOCK_DB=$(SIGNOFF_CLUSTER_ODB) CLOCK_TILE_VIEWS=$(TILE_ROUTE_ABSTRACT); \
 	if [ -n "$$failed" ]; then echo "signoff-checks: FAIL:$$failed"; exit 1; fi; \

@@ -28,8 +28,9 @@ The record named in the last column gives the cause and the fix wherever a run d
    tile-cts-3, a7a7a1f, vpe_tile, clock tree, -12.55, -134.8, -22.47, , , "6,615 with taps", tile_route.rst
    tile-cts-4, a7a7a1f, vpe_tile, clock tree, +0.54, 0, -17.32, , , "6,473 with taps", tile_route.rst
    tile-cts-5, a7a7a1f, vpe_tile, clock tree, -1.00, -1.55, -5.66, , , "6,467 with taps", tile_route.rst
+   tile-route-2, 13e2e3c, vpe_tile, routed, -9.07, -77.4, -15.96, 0, 0, "6,426.1", tile_route.rst
 
-No run has finished detailed routing, so the DRC column is empty. Run tile-route-1 was stopped in detailed routing, and its figures are from global routing with wires estimated from the route guides.
+Run tile-route-2 is routed, and its figures are sign-off's own, from extracted parasitics: setup at the slow corner and hold at the fast one, with the DRC count of the kit's deck outside the classes that stock blocks break too. Run tile-route-1 was stopped in detailed routing, and its figures are from global routing with wires estimated from the route guides.
 Runs tile-place-1 to tile-place-3, cluster-place-1 and cluster-place-2 ran on working copies between the listed commit and the next one.
 Runs tile-cts-3 to tile-cts-5 give the worst hold over both corners, as the flow printed it, and their area with taps.
 Runs tile-place-5 and cluster-place-4 re-ran every stage of both levels after only the tile's typical timing view was added, and gave the same figures as tile-place-4 and cluster-place-3.

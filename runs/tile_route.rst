@@ -163,3 +163,36 @@ Detailed routing did not finish, so the DRC count, extracted timing, antennas an
 Skew and insertion delay were not read again after global route.
 The flow's stock reports were skipped (``SKIP_REPORT_METRICS``), and the figures here come from the hooks' own reports and from separate timing sessions on the saved databases.
 ``signoff`` was not run on any of these databases.
+
+Routed tile (tile-route-2)
+--------------------------
+
+The tile was rebuilt from its netlist at commit a7a7a1f with the settings of tile-cts-5 in the working copy (committed in 13e2e3c), and routed on eight threads.
+Its clock tree reproduced tile-cts-5 exactly.
+Global routing ended without overflow, and its repair left setup at +0.11 ps and hold at -10.6 ps at the ports, as the flow estimates them.
+Detailed routing took 1 hour 50 minutes and seven passes::
+
+    [INFO DRT-0199]   Number of violations = 12321.     first pass
+    [INFO DRT-0199]   Number of violations = 1482.
+    [INFO DRT-0199]   Number of violations = 921.
+    [INFO DRT-0199]   Number of violations = 30.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 13:53:41, elapsed time = 01:50:13, memory = 13499.55 (MB), peak = 16161.50 (MB)
+
+The first three passes took 22, 33 and 23 minutes, and the last three stubborn markers (two on one net beside a clock gate, one between ``VDD`` and a gated clock on M3) took a pass of 15 minutes.
+The clock-tree and global-route stages were run once more afterwards, with the same inputs, because a make fragment that they hash had changed, and the routed database was kept.
+
+The project's own checks read the routed database (``make utilization``, ``make vt-share`` and ``make clock-report`` with sign-off's parasitics)::
+
+    utilization: standard cells 36575, 6426.1 um2 without taps and fill
+    utilization: 58.93% of cells without taps, 59.33% with taps
+    vt_share: RVT 78.94%, at least 30%, met
+    vt_share: SLVT 14.05%, at most 35%, met
+    clock_report: clk slow arrival min 221.07 mean 236.58 max 252.95 ps, skew 31.88 ps
+    clock_report: clk fast arrival min 139.16 mean 148.83 max 159.98 ps, skew 20.82 ps
+
+The routed tile sits at 59.3% of its core with taps, under the specification's 62% (DR-12), because the faster tree needed fewer hold buffers than the outline allowed for.
+The arrivals are each register's midpoint between its early and late arrival, with the BUFx2 driver on ``clk`` that sign-off uses.
+The tile's sign-off run is recorded in *Sign-off runs*.

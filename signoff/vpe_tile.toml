@@ -24,6 +24,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis, and functional mode holds scan_en low"
 
+# Structure
+# Each scan chain ends on a lockup latch that is open while clk is low, so the next level captures
+# half a period after the chain's last flop.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch at the end of each scan chain, clocked on the low phase of clk"
+
+# With six contexts no context index reaches 8, so bit 3 of the two index outputs is tied to 0. The
+# interface keeps every context index 4 bits wide, whatever CONTEXTS is.
+[[allow]]
+what = "constant_output"
+names = ["fwd_crd_out_src[3]", "res_src[3]"]
+reason = "bit 3 of a context index is 0 at CONTEXTS = 6, and the interface keeps the index 4 bits wide"
+
+# Every tile register field is 14 bits wide or less, and the configuration bus carries 32 bits.
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no tile register field is wider than 14 bits, so the upper bits of the 32-bit write data are not read"
+
 # Port budgets
 # A path between tiles is split into 250 ps of launch, 550 ps in the top and 150 ps of capture, with
 # 35 ps of uncertainty (specification, Timing budgets). The tile's inputs arrive at the period less
