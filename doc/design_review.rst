@@ -52,7 +52,7 @@ Test names are runs of the cluster testbench.
      - With no channel west of the first column, the chain-in edge of PE 0 and the chain-out edge of PE 7 faced the die edge, where their M4 and M6 pins cannot be reached from M7.
      - serious
      - A west channel of up to 10 um for the full die height holds chain stage 0, the tie-offs of PE 0 and the scan exits. The die is 4 ``W`` plus five such channels wide.
-     - floorplan check (passes on run cluster-place-3); top global route not yet run
+     - floorplan check (passes on run cluster-place-3); top global route of run cluster-route-1 with every pin of PE 0 and PE 7 on a routed net (``make cluster-tile-pins``)
    * - DR-9
      - With an 8-bit reduction bound a ``DOT`` reduction never reached an INT32 limit, so the clamp could not be exercised.
      - minor
@@ -72,7 +72,7 @@ Test names are runs of the cluster testbench.
      - An outline sized for 2% growth from synthesis to routing would route above 62%, because cells grow 8 to 24% on this kit.
      - minor
      - The outline allows 12% growth from the synthesized cells and is 96.336 x 115.560 um at ``CONTEXTS`` 6 (run tile-place-4). It is derived again from the first routed tile.
-     - routed tile utilization, not yet measured; 60.6% at global route with 9.9% growth (run tile-route-1)
+     - routed tile of run tile-route-2: 59.3% with taps, 6,426 um2 of cells, 6.8% over the synthesized cells with scan
    * - DR-13
      - A forwarding context that was disabled and enabled again got four fresh credits while its old tokens still filled the destination queue, so the queue could overflow.
      - serious

@@ -75,7 +75,7 @@ cluster-grt: cluster-cts
 
 # Detailed route, fill and the final database with its GDS
 cluster-route: cluster-grt
-	@$(call cluster_stage,route,$(CLUSTER_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish,$(CLUSTER_RESULTS)/6_final.odb)
+	@$(call cluster_stage,route,$(CLUSTER_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,$(CLUSTER_RESULTS)/6_final.odb)
 
 # Hold the placed database to the floorplan
 cluster-check-floorplan: cluster-place
@@ -91,3 +91,8 @@ cluster-bumps: cluster-floorplan
 	CLUSTER_ODB=$(CLUSTER_RESULTS)/2_floorplan.odb CLUSTER_BUMPS_OUT=build/cluster_bumps.toml \
 	  openroad -no_init -no_splash -threads 4 -exit flow/scripts/cluster_bumps.tcl
 	(echo "[power]"; cat build/cluster_bumps.toml) > signoff/vpe_cluster.bumps.toml
+
+# Hold every pin of PE 0 and PE 7 to a routed net after global route
+.PHONY: cluster-tile-pins
+cluster-tile-pins: cluster-grt
+	CLUSTER_ODB=$(CLUSTER_RESULTS)/5_1_grt.odb openroad -no_init -no_splash -threads 4 -exit flow/scripts/cluster_tile_pins.tcl

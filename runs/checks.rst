@@ -166,3 +166,20 @@ The top's chains are not stitched yet, so the top has not been simulated.
    ``vpe_scan_tb.sv``, "the tile netlist with the ``SE`` pin of flop 700 of chain 5 on a tie-low net", "``scan chain 5 length 1129 inverted, 566 of 1193 bits wrong, 0 of them unknown, first at shift 1129 (output bit 0) 1 where 0 was expected FAIL``, then ``SCAN FAIL`` and exit 1"
    ``vpe_scan_tb.sv``, "the tile netlist with the ``SE`` pin of flop 700 of chain 1 on a net that nothing drives, under Icarus", "``scan chain 1 length 1129 inverted, 725 of 1193 bits wrong, 725 of them unknown, first at shift 1129 (output bit 0) x where 0 was expected FAIL``"
    ``scan_sim.tcl``, "``SCAN_TIMEOUT=5`` on the good tile netlist", "``FAIL the build ran out of its 5 s``"
+
+Edge tiles' pins after global route
+-----------------------------------
+
+``make cluster-tile-pins`` reads the top's globally routed database and fails on any signal pin of ``u_pe0`` or ``u_pe7`` that is on no net with another pin, or whose net has no route guides.
+PE 0's forward credit outputs and PE 7's ``res_ctx`` outputs are read by nothing, because PE 0 has no PE upstream and PE 7 never forwards, so they may stay open, and only as outputs.
+On the top of run cluster-route-1 it printed::
+
+    cluster_tile_pins: u_pe0 has 648 signal pins, 5 unread outputs left open, 0 other pins unconnected, 0 without route guides
+    cluster_tile_pins: u_pe7 has 648 signal pins, 4 unread outputs left open, 0 other pins unconnected, 0 without route guides
+    cluster_tile_pins: PASS
+
+The bad input was a copy of that database with ``u_pe7/act_in_data[5]`` taken off its net::
+
+    cluster_tile_pins: u_pe7 has 648 signal pins, 4 unread outputs left open, 1 other pins unconnected, 0 without route guides
+    cluster_tile_pins:   unconnected u_pe7/act_in_data[5]
+    cluster_tile_pins: FAIL
