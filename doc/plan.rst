@@ -587,3 +587,19 @@ The top's chains are stitched by ``flow/scripts/cluster_scan_stitch.tcl`` after 
 It splits the top's ``clk`` flops into eight horizontal bands of equal length and runs each band in columns from east to west, so that the segment ends near PE 0's chain inputs on the west side.
 In the top placed for this pass, chains 0 to 7 hold 1,663 or 1,664 of the top's 13,305 ``clk`` flops each, and chain 8 holds its 87 ``pclk`` flops.
 A full load then takes about 10,700 shift cycles (8 x 1,129 + 1,664), which is 107 us at 100 MHz.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 50ae1e4, which set ``CONTEXTS`` to 6 and is the last commit that changed ``rtl/``.
+The first full pass of both levels, through routing and sign-off, ran on that RTL.
+A later change to the RTL needs a reason from a report, a review or a failing test, and is listed here with that reason.
+
+Die sizes at the freeze:
+
+========== ===================== ==========================================
+Level      Die (um)              Source
+========== ===================== ==========================================
+Tile       96.336 x 115.560      run tile-route-2
+Top        434.384 x 354.352     run cluster-route-1
+========== ===================== ==========================================

@@ -183,3 +183,24 @@ The bad input was a copy of that database with ``u_pe7/act_in_data[5]`` taken of
     cluster_tile_pins: u_pe7 has 648 signal pins, 4 unread outputs left open, 1 other pins unconnected, 0 without route guides
     cluster_tile_pins:   unconnected u_pe7/act_in_data[5]
     cluster_tile_pins: FAIL
+
+Scan shift simulation of the top
+--------------------------------
+
+``make scan-sim SCAN_LEVEL=cluster`` ran on the top's globally routed netlist of run cluster-route-1 with the routed tile's netlist (tile-signoff-1).
+Verilator refused the first netlist, because the stitch script had named the net after each lockup latch like the latch itself::
+
+    %Error: top_grt.v:84888:20: Unsupported in C: Instance has the same name as variable: 'scan_lockup_0'
+
+The stitch script now names that net ``scan_lockup_N_q``.
+With the nets of that netlist renamed the same way, the run traced and shifted all nine chains::
+
+    scan_sim: chain 0 has 1664 flops in vpe_cluster itself and passes u_pe0 1129, u_pe1 1129, u_pe2 1129, u_pe3 1129, u_pe4 1129, u_pe5 1129, u_pe6 1129, u_pe7 1129
+    scan_sim: all 85648 scan flops are on the 9 chains
+    scan chain 0 length 10696 not inverted, 10761 bits compared PASS
+    scan chain 1 length 10695 inverted, 10761 bits compared PASS
+    scan chain 8 length 87 inverted, 21369 bits compared PASS
+    SCAN PASS
+    scan_sim: simulated in 21 s
+
+The Verilator build took about 7 minutes of the 8-minute run.

@@ -55,3 +55,31 @@ A check of every macro pin against its layer's tracks read::
     after:   pins 7320 off-track 0
 
 The top was then placed again from its floorplan.
+
+Clock tree and global route (cluster-route-1)
+---------------------------------------------
+
+From the new floorplan the top was placed again and its tree built with the same settings::
+
+    slow:  520.74  794.56 latency   273.83 skew
+    fast:  297.85  429.85 latency   132.00 skew
+
+Before repair, setup read WNS -148.7 ps and hold -160.6 ps.
+Repair found 157 setup and 2,360 hold endpoints and inserted 9,489 hold buffers, which left setup at -66.18 ps (TNS -131.1 ps) and hold at +2.76 ps, as the flow estimates them from placement.
+Each SRAM's clock pin went onto the free leaf nearest to it, 2 to 39 um from that leaf's nearest register.
+
+Global routing needed 22 of its 30 extra passes and 28 minutes to remove the overflow, and ended clean::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              946690        211222           22.31%             0 /  0 /  0
+    M3             1607445        445521           27.72%             0 /  0 /  0
+    M4             1542943        360096           23.34%             0 /  0 /  0
+    M5             1509645        301911           20.00%             0 /  0 /  0
+    M6             1174293        324606           27.64%             0 /  0 /  0
+    M7             1210660         67762            5.60%             0 /  0 /  0
+    Total          7991676       1711118           21.41%             0 /  0 /  0
+
+The overflow sat where the top's cells are densest, at 70 to 90% of 10 um bins in the feeder gap of column 2 beside SRAM 2's pins and in the channels between the tile rows and the SRAM row, where the tiles' north pins come out.
+The repair on global-route wires left hold at -60.5 ps on scan shift paths between drain-merge entries behind different clock gates, where the tree's 274 ps of skew at the slow corner falls, and the whole stage took 72 minutes.
+Every pin of PE 0 and PE 7 is on a routed net (``make cluster-tile-pins``, see *Project checks*), apart from outputs that nothing reads.
+The top's tree is the weakest part of this pass: its skew is many times the tile's, and a tree balanced by hand against the tiles' insertion delay is the next step for it.

@@ -34,6 +34,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis, and functional mode holds scan_en low"
 
+# Structure
+# Each of chains 0 to 7 passes from the top's segment to PE 0 through a lockup latch that is open while
+# clk is low, so PE 0 captures half a period after the top's last flop.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch between the top's scan segment and PE 0, clocked on the low phase of clk"
+
 # Port budgets in shift mode
 # The locked budgets name func only. Shift keeps the same delays at its 10 ns period, so the
 # functional ports stay timed while the chains shift.

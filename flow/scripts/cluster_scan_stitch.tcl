@@ -152,7 +152,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
   $latch setLocation {*}[$last getLocation]
   $latch setPlacementStatus PLACED
-  set previous [odb::dbNet_create $block "scan_lockup_$chain"]
+  set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
   [$latch findITerm Q] connect $previous
 
   # Pass through the tiles

@@ -4,43 +4,57 @@ Sonorant-VPE is the stream-triggered vector PE cluster of a CGRA inference accel
 Eight hardened PE tiles (`vpe_tile`) sit in a top level (`vpe_cluster`) with one 256 x 128 operand SRAM per PE, a bank feeder per SRAM, an activation and result chain, a drain merge, a fill distribution bus and a 32-bit APB configuration port.
 Each PE runs six hardware contexts that issue 16-lane INT8 dot products (reduced to saturating INT32) and elementwise add, max and ReLU.
 
-![Placed cluster top](runs/vpe_cluster_placed.png)
+![Routed PE tile](runs/vpe_tile_routed.png)
 
-**Status: trial netlist, not signed off.**
-Both levels are synthesized at full size and placed at 850 MHz.
-No level has been routed yet, so no sign-off run exists, and every figure below is from synthesis, placement or the RTL testbench.
+**Status: first full pass, not signed off.**
+Both levels are routed to GDS, and each has a full sign-off run on record.
+The RTL is frozen (see below).
+Neither level gives SIGNOFF PASS yet, and every miss is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained issue rate, four contexts per PE | 900 per 1000 cycles or more | 999 (slowest PE) | bench `test=workload`, commit 20bfe8d |
-| Sustained forwarding issue rate, PEs 1 to 7 | 900 or more | 999 | bench `test=forward`, commit 20bfe8d |
-| Tile cells at synthesis, `CONTEXTS` = 6 | 24,000 planned, 48,000 ceiling | 33,938 | tile-synth-2, commit 50ae1e4 |
-| Top's own cells at synthesis | 14,000 planned, 28,000 ceiling | 32,029 (**over**) | cluster-synth-1, commit eba0302 |
-| Tile setup slack at placement, slow corner | -59 ps or better | +0.22 ps, TNS 0 | tile-place-4, commit ea09be9 |
-| Top setup slack at placement, slow corner | -59 ps or better | +90.1 ps, TNS 0 | cluster-place-3, commit ea09be9 |
-| Tile outline | 62% routed, height 1.2 x width | 96.336 x 115.560 um, 55.0% placed | tile-place-4, commit ea09be9 |
-| Top die, channels | channels of 10 um at most | 434.384 x 354.352 um, widest channel 9.876 um | cluster-place-3, commit ea09be9 |
-| Hold at the fast corner, setup at the slow corner, both modes | met after routing | not routed yet | |
-| Static IR drop | 1.0% tile, 2.0% top | not measured yet | |
-| Vt mix per level | RVT 30% or more, SLVT 35% or less | not recovered yet | |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, seed 1, bench of commit 20bfe8d |
+| Sustained issue rate, four contexts per PE | 900 per 1000 cycles or more | 999 (slowest PE) | tile-signoff-1 (bench `test=workload`) |
+| Sustained forwarding issue rate, PEs 1 to 7 | 900 or more | 999 | tile-signoff-1 (bench `test=forward`) |
+| Tile setup, slow corner | 0 or better | -9.07 ps at input ports (**miss**) | tile-signoff-1 |
+| Tile hold, fast and slow corners | 0 or better | -15.96 ps FF, -11.33 ps SS at input ports (**miss**) | tile-signoff-1 |
+| Top setup and hold | 0 or better | CLUSTER_SETUP | CLUSTER_RUN |
+| Tile static IR drop | 1.0% | 0.24% | tile-signoff-1 |
+| Top static IR drop | 2.0% | CLUSTER_IR | CLUSTER_RUN |
+| Tile cells, `CONTEXTS` = 6 | 24,000 planned, 48,000 ceiling | 33,938 synthesized, 36,575 placed | tile-signoff-1 |
+| Top's own cells at synthesis | 14,000 planned, 28,000 ceiling | 32,029 (**over**) | cluster-synth-1 |
+| Tile outline | 62% routed, height 1.2 x width | 96.336 x 115.560 um, 59.3% routed | tile-route-2 |
+| Top die, channels | channels of 10 um at most | 434.384 x 354.352 um, widest channel 9.856 um | cluster-route-1 |
+| Vt mix per level | RVT 30% or more, SLVT 35% or less | tile RVT 78.9%, SLVT 14.1%; top CLUSTER_VT | tile-route-2, cluster-route-1 (before recovery) |
+| DRC and LVS | clean | tile clean | tile-signoff-1 |
+| Coverage of lines and branches | 90% | 100% and 100% at both levels | tile-signoff-1, CI |
+| Mutants caught | 85%, 70% in control | tile 93.3%, 90.0%; top 29 of 30, 19 of 20 | tile-signoff-1, CI |
+
+## RTL freeze
+
+The RTL under `rtl/` is frozen at commit 50ae1e4, the last commit that changed it, and the first full pass ran on it.
+A later change to the RTL needs a reason from a report, a review or a failing test, and is recorded in *Sonorant-VPE specification*, section RTL freeze.
 
 ## Using the repository
 
-You need these tools on the path, as installed on the project's machines: `signoff` (the project's sign-off command), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys, Verilator, Icarus Verilog and Python 3.
+You need these tools on the path, as installed on the project's machines: `signoff` (the project's sign-off command), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD, OpenSTA (`sta`), Yosys, Verilator, Icarus Verilog, Tcl and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: lock, design, bench and mutants at both levels, the tile through global placement with its placement and floorplan checks, and the early constraint check of both levels |
+| `make ci` | The test command that CI runs: lock, design, bench and coverage at both levels and mutants at the top, the tile through global placement with its placement and floorplan checks, the top's floorplan check and the early constraint check of both levels |
 | `make bench` | All twelve testbench runs on the RTL (`make bench RUN=test=ops` for one) |
-| `make tile-place` | The PE tile through placement, under `build/flow/vpe_tile` |
-| `make tile-abstract` | LEF and Liberty of the placed tile for the top |
-| `make cluster-place` | The top through placement, with the tile's views |
-| `make cluster-check-floorplan` | The top's floorplan check on its placed database |
+| `make tile-route` | The PE tile through routing to GDS, under `build/flow/vpe_tile_route` |
+| `make tile-route-abstract` | LEF and one Liberty view a corner of the routed tile, for the top |
+| `make cluster-route` | The top through routing to GDS, with the routed tile's views |
+| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, then the project's own checks |
+| `make xcheck` | Four-state simulation of the RTL from unknown flops through reset |
+| `make scan-sim` | Scan shift simulation through every chain of a stitched netlist |
+| `make flat-timing` | Flat timing of the top with all eight tiles, from both sign-off runs |
+| `make vt-share`, `make utilization`, `make clock-report` | Vt share, utilization and clock arrival of a database |
 
-On this machine `make ci` took 16 minutes 57 seconds from a clean clone of commit b25c874.
+`make ci` took 16 minutes 57 seconds from a clean clone of commit b25c874, before coverage was added to it.
+`make signoff` takes several hours, most of it in detailed routing (1 hour 50 minutes for the tile on eight threads).
 Each flow stage is redone when the content of its inputs changes, so a fresh checkout rebuilds every result from committed files.
 Keep `build/` as a link to a folder outside the checkout if you want results to survive a new checkout.
 
@@ -49,23 +63,20 @@ Keep `build/` as a link to a folder outside the checkout if you want results to 
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog of both levels, one module per file |
-| `model/`, `tb/` | Reference model and the self-checking testbench; `tb/pending` lists failing runs |
+| `model/`, `tb/` | Reference model, the self-checking testbench, and the four-state and scan shift benches |
 | `constraints/` | One SDC per level, for the `func` and `shift` modes |
-| `flow/` | ORFS settings per level and the project's Tcl hooks |
-| `signoff/` | Sign-off configuration per level, the specification's limits, and `signoff/pending` |
+| `flow/` | ORFS settings per level and the project's Tcl hooks and checks |
+| `signoff/` | Sign-off configuration per level, the specification's limits, the bump points and `signoff/pending` |
 | `doc/` | Specification (`plan.rst`), interface, design review and integration notes |
-| `runs/` | The table of runs, a record of each run that decided something, and layout pictures |
+| `runs/` | The table of runs, a record of each run that decided something, sign-off figures and layout pictures |
 
 ## Open items
 
 These are the misses and the work still to come, each with the record that gives its figure.
 
-- No level is routed, so neither has a sign-off run, a GDS or hand-off views. Hold, IR drop, DRC, LVS and the Vt mix are not measured yet.
-- The top's own logic has 32,029 cells against the specification's ceiling of 28,000 (runs/cluster_placement.rst, listed in `signoff/pending`).
+- The tile misses setup by 9.07 ps and hold by up to 15.96 ps at its input ports, because the derates on the clock insertion delay take most of the 150 ps capture budget (runs/signoff.rst).
+- CLUSTER_OPEN
+- The top's own logic has 32,029 cells against the specification's ceiling of 28,000 (runs/cluster_placement.rst).
 - The tile has 33,938 cells against the planned 24,000, at the smallest legal `CONTEXTS` (runs/tile_contexts.rst).
-- The top's scan chains are not stitched, so the top has 13,454 unconstrained scan inputs at placement and no scan shift simulation exists yet (runs/checks.rst).
-- Timed as sign-off times them, the tile's input ports `rst_n` and `rd_req_ready` miss setup by 3.7 ps at placement (runs/tile_placement.rst).
-- 917 of the 1,104 SRAM inputs miss hold by up to 11 ps before the clock tree, and the top's placement congestion estimate is 1.218 (runs/cluster_placement.rst).
-- Two mutants of the first draw survive, for reasons given in runs/bench.rst.
-- The tile's first clock tree has 106 ps of skew at the slow corner from the gated queue branches, and after global route it misses hold at input ports by up to 15 ps and setup by 16 ps; detailed routing has not finished (runs/tile_route.rst).
-- Coverage joins CI at RTL freeze, which has not been declared.
+- Vt recovery has not been run, so both levels hold their flow's Vt mix, which already meets the specification's shares.
+- The tile's sign-off mutants left four survivors, which are being given tests (runs/bench.rst).
