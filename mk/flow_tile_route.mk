@@ -45,7 +45,7 @@ endef
 
 $(eval $(call tile_route_stage,cts,$(TILE_CTS_INPUTS),,$(TILE_ROUTE_COPY) && $(TILE_ROUTE_ORFS) do-cts,$(TILE_ROUTE_RESULTS)/4_cts.odb))
 $(eval $(call tile_route_stage,grt,$(TILE_GRT_INPUTS),cts,$(TILE_ROUTE_ORFS) do-5_1_grt,$(TILE_ROUTE_RESULTS)/5_1_grt.odb))
-$(eval $(call tile_route_stage,route,$(TILE_ROUTE_INPUTS),grt,$(TILE_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish,$(TILE_ROUTE_RESULTS)/6_final.odb))
+$(eval $(call tile_route_stage,route,$(TILE_ROUTE_INPUTS),grt,$(TILE_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,$(TILE_ROUTE_RESULTS)/6_final.odb))
 
 # Report the routed tile from extracted wires
 .PHONY: tile-route-report

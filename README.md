@@ -7,7 +7,7 @@ Each PE runs six hardware contexts that issue 16-lane INT8 dot products (reduced
 ![Routed PE tile](runs/vpe_tile_routed.png)
 
 **Status: first full pass, not signed off.**
-Both levels are routed to GDS, and each has a full sign-off run on record.
+The tile is routed to GDS and has a full sign-off run on record. The top is globally routed.
 The RTL is frozen (see below).
 Neither level gives SIGNOFF PASS yet, and every miss is listed in `signoff/pending` with its figure.
 
@@ -19,14 +19,14 @@ Neither level gives SIGNOFF PASS yet, and every miss is listed in `signoff/pendi
 | Sustained forwarding issue rate, PEs 1 to 7 | 900 or more | 999 | tile-signoff-1 (bench `test=forward`) |
 | Tile setup, slow corner | 0 or better | -9.07 ps at input ports (**miss**) | tile-signoff-1 |
 | Tile hold, fast and slow corners | 0 or better | -15.96 ps FF, -11.33 ps SS at input ports (**miss**) | tile-signoff-1 |
-| Top setup and hold | 0 or better | CLUSTER_SETUP | CLUSTER_RUN |
+| Top setup and hold | 0 or better | -66.2 ps setup, hold -60.5 ps on scan paths (flow estimate at global route) | cluster-route-1 |
 | Tile static IR drop | 1.0% | 0.24% | tile-signoff-1 |
-| Top static IR drop | 2.0% | CLUSTER_IR | CLUSTER_RUN |
+| Top static IR drop | 2.0% | not measured yet | |
 | Tile cells, `CONTEXTS` = 6 | 24,000 planned, 48,000 ceiling | 33,938 synthesized, 36,575 placed | tile-signoff-1 |
 | Top's own cells at synthesis | 14,000 planned, 28,000 ceiling | 32,029 (**over**) | cluster-synth-1 |
 | Tile outline | 62% routed, height 1.2 x width | 96.336 x 115.560 um, 59.3% routed | tile-route-2 |
 | Top die, channels | channels of 10 um at most | 434.384 x 354.352 um, widest channel 9.856 um | cluster-route-1 |
-| Vt mix per level | RVT 30% or more, SLVT 35% or less | tile RVT 78.9%, SLVT 14.1%; top CLUSTER_VT | tile-route-2, cluster-route-1 (before recovery) |
+| Vt mix per level | RVT 30% or more, SLVT 35% or less | tile RVT 78.9%, SLVT 14.1%; top not measured yet | tile-route-2, cluster-route-1 (before recovery) |
 | DRC and LVS | clean | tile clean | tile-signoff-1 |
 | Coverage of lines and branches | 90% | 100% and 100% at both levels | tile-signoff-1, CI |
 | Mutants caught | 85%, 70% in control | tile 93.3%, 90.0%; top 29 of 30, 19 of 20 | tile-signoff-1, CI |
@@ -75,7 +75,7 @@ Keep `build/` as a link to a folder outside the checkout if you want results to 
 These are the misses and the work still to come, each with the record that gives its figure.
 
 - The tile misses setup by 9.07 ps and hold by up to 15.96 ps at its input ports, because the derates on the clock insertion delay take most of the 150 ps capture budget (runs/signoff.rst).
-- CLUSTER_OPEN
+- The top is in detailed routing, so it has no sign-off run yet. Its clock tree has 274 ps of skew at the slow corner, which leaves hold misses on scan shift paths (runs/cluster_route.rst).
 - The top's own logic has 32,029 cells against the specification's ceiling of 28,000 (runs/cluster_placement.rst).
 - The tile has 33,938 cells against the planned 24,000, at the smallest legal `CONTEXTS` (runs/tile_contexts.rst).
 - Vt recovery has not been run, so both levels hold their flow's Vt mix, which already meets the specification's shares.
