@@ -217,6 +217,7 @@ The PE issues nothing in a cycle that follows a cycle in which its read request 
 Each context has an A queue and a B queue of four entries.
 The B queue is filled by the context's own SRAM reads: the context keeps four operands read or in flight, so it reads ahead of issue by four rows.
 Reads of one PE return in request order.
+When several contexts of a PE wait to read in one cycle, the order in which their reads reach the port is free, because each context reads only its own rows in its own order and every operand returns to the context that asked for it.
 
 Operations
 ~~~~~~~~~~

@@ -42,6 +42,47 @@ Two survivors of seed 1 remain.
 An inverted clock on one drain buffer entry's clock gate changes nothing in zero-delay simulation, because the merge never reads an entry in the cycle it is written.
 A fixed-priority read arbiter in PE 6 changes only the order of SRAM reads between contexts, which the interface leaves free, and the issue rate stayed at 1000 per 1000 cycles.
 
+Tile survivors
+--------------
+
+A full sign-off of the tile (sign-off's draw with seed 1, bench of commit a7a7a1f) passed the mutant check with 28 of 30 and 18 of 20 caught, and left four survivors.
+Each was traced from its RTL line to what it changes at the tile's ports and registers, and answered from *Sonorant-VPE interface*.
+
+.. csv-table::
+   :header: Survivor, Change, What you see, Test
+
+   "13, ``vpe_context_table``", "bit 2 of the field index stuck at 0 in the table-write decode of context 3", "A write to field 12 or 13 of context 3 lands in ``STRIDE2`` while the context is idle, and sets ``IGNORED`` while it runs.", "``test=ops`` writes an unlisted field behind the table fields of every context in the first sweep pass and ``STATUS`` in the second, then reads fields 2 to 9 back. The field turns with the PE, so every context index gets fields 10 to 15. ``test=errors`` writes an unlisted field and ``STATUS`` to every running forwarding context of PEs 0 to 6 and expects ``STATUS`` to read ``RUNNING`` alone."
+   "26, ``vpe_addr_gen``", "bit 2 of the offset stuck at 0 in the region check of context 4", "With 42 rows a region, offsets 44 and 45 of context 4 read rows of context 5 and set no ``ERR_REGION``.", "``test=errors`` starts every context at a first offset past its region, taken in turn from the region size, one, two, three and six rows above it, twice the region size, 128 and 255. Across the eight PEs every context index meets each of them."
+   "94, ``vpe_picker``", "bit 5 of the reduction count of context 5 stuck at 0", "A ``DOT`` of context 5 with ``COUNT0`` above 32 never writes its result.", "``test=sat32`` runs one 8,264-step reduction in each context index, in the PEs that the INT32 limits leave free (the minimum moves to context 1 of PE 1). Small operands keep every partial sum exact, so a count that ends early gives a wrong sum and one that never ends gives no result."
+   "95, ``vpe_round_robin``", "the read arbiter's last-reader register cleared in a cycle without a read request", "Only the order of reads between contexts after such a cycle, on the tile's ``rd_req_addr``.", "None, because the specification leaves that order free (below)."
+
+Survivor 95 changes which context reads first after a cycle in which no context could send a read, for example while a refused request holds the skid.
+The arbiter then starts from context 0 instead of from the context after the last reader.
+Each context still reads its own rows in loop order, and owes at most four reads, so it never waits for more than the reads that the other contexts owe.
+The specification calls the read arbiter round-robin, but it gives neither where the arbiter starts after a cycle without requests nor the cycle in which an issue adds a read, so the order of reads between contexts is free at every port that it defines.
+The read order can move the issue order between contexts only when a context's B queue runs empty, which happens under fill contention, and the interface leaves that timing free as well.
+Every result, the order of results within a context and each PE's issue count stay the same.
+The bench reads no signal inside the cluster, so ``rd_req_addr`` is out of its sight in any case.
+With this change written into a copy of the RTL by hand, all twelve runs pass, with ``issue_permille`` and ``forward_permille`` at 999 as without it.
+The survivor of the top's draw in which PE 6's read arbiter keeps a fixed priority is the same case.
+
+The three new tests were each seen to fail on a copy of the RTL with its survivor written in by hand.
+Fields 12 and 13 of context 3 wrote ``STRIDE2`` in ``test=ops`` (``sweep pass 0: pe 0 context 3 field 9: register 00e4 reads 00000022, expected 0000006b``) and set ``IGNORED`` in ``test=errors``, context 4 of PEs 6 and 7 kept running from offsets 44 and 45, and context 5 of PE 4 never wrote its result, so ``test=sat32`` stopped at its watchdog.
+
+.. csv-table::
+   :header: Level, Bench, "All, 26 of 30 needed", "Control, 14 of 20 needed", Command
+
+   ``vpe_tile``, a7a7a1f, 28, 18, "full sign-off of the tile"
+   ``vpe_tile``, with the tests above, 30, 19, "``signoff run signoff/vpe_tile.toml --only lock,design,bench,mutants -j 4``"
+   ``vpe_cluster``, a7a7a1f, 29, 19, "``make ci-function``"
+   ``vpe_cluster``, with the tests above, 29, 19, "``signoff run signoff/vpe_cluster.toml --only lock,design,bench,coverage,mutants -j 4``"
+
+Both draws are sign-off's seed 1.
+At the tile, survivors 13, 26 and 94 are caught by ``test=errors``, ``test=errors`` and ``test=sat32``, and survivor 95 remains.
+At the top the two survivors recorded above remain, and coverage stays at 703 of 703 lines and 307 of 307 branches.
+The twelve runs grew from 410,514 to 419,552 cycles, most of it in ``test=ops`` (81,518 to 85,229) and ``test=errors`` (47,908 to 52,772), and took 26.3 s of simulation in ``make bench`` on a machine shared with flow runs.
+Gate-level simulation and the other sign-off checks were not run for this change.
+
 Coverage
 --------
 

@@ -762,6 +762,12 @@ module vpe_tb;
             reg_write(context_address(p, c, field), value);
             void'(model.write_field(p, c, field, value));
           end
+
+          // Write STATUS and one unlisted field behind the table fields
+          // The tiles are copies of one design, so rotating the field with the PE writes every unlisted field of every
+          // context index across the cluster, and the read-back below finds one that lands in the table.
+          if (pass == 0) reg_write(context_address(p, c, FIELD_STRIDE2 + 1 + (p + c) % (15 - FIELD_STRIDE2)), random.next());
+          else reg_write(context_address(p, c, FIELD_STATUS), random.next());
         end
       end
       for (int p = 0; p < PES; p++) begin
@@ -908,26 +914,38 @@ module vpe_tb;
   endtask
 
   task automatic test_sat32();
+    int long_context[PES];
+    int long_lanes[PES];
     print_results = 1;
-    note("DOT saturation at both INT32 limits");
+    note("DOT saturation at both INT32 limits, and an 8,264-step reduction in every context index");
     fill_rows(0, 0, 1, -128, 0);
-    fill_rows(1, 0, 1, 127, 0);
+    fill_rows(1, model.region_rows, 1, 127, 0);
     fill_rows(2, 0, 1, 127, 0);
     fill_rows(3, 0, 1, -128, 0);
+
+    // Give the other contexts one long reduction each, away from the limits
+    // Each PE keeps one context, so the stream still moves at one token per cycle. Small operands keep every partial sum
+    // exact, so a reduction count that ends early or late gives another sum or no result.
+    long_context = '{0, 1, 0, 0, 5, 4, 3, 2};
+    long_lanes = '{0, 0, 0, 0, -3, 5, -7, 6};
+    for (int p = 4; p < PES; p++) fill_rows(p, long_context[p] * model.region_rows, 1, long_lanes[p], 0);
     wait_fills(20);
 
     // Reach both INT32 limits
     start_context(0, 0, make_setup(OP_DOT, 0, 0, 0, 0, 8191, 0));
-    start_context(1, 0, make_setup(OP_DOT, 0, 0, 0, 0, 8256, 0));
+    start_context(1, 1, make_setup(OP_DOT, 0, 0, 0, 0, 8256, 0));
 
     // Step back from each limit
     start_context(2, 0, make_setup(OP_DOT, 0, 0, 0, 0, 8263, 0));
     start_context(3, 0, make_setup(OP_DOT, 0, 0, 0, 0, 8263, 0));
+
+    // Count 8,264 steps in the rest
+    for (int p = 4; p < PES; p++) start_context(p, long_context[p], make_setup(OP_DOT, 0, 0, 0, 0, 8263, 0));
     for (int i = 0; i < 8257; i++) act_queue.push_back(splat(-128));
     for (int i = 0; i < 7; i++) act_queue.push_back(splat(127));
     wait_quiet("saturation", 200000);
-    if (model.results_checked[0] != 1 || model.results_checked[1] != 1 || model.results_checked[2] != 1 || model.results_checked[3] != 1) begin
-      fail("saturation: a result is missing");
+    for (int p = 0; p < PES; p++) begin
+      if (model.results_checked[p] != 1) fail($sformatf("saturation: pe %0d context %0d gave %0d results, expected 1", p, long_context[p], model.results_checked[p]));
     end
 
     // Compare the literal limits too
@@ -1267,16 +1285,27 @@ module vpe_tb;
     expect_status(2, 5, 1 << STATUS_IDLE, "disabled destination");
   endtask
 
-  // Start every context of one PE at the first row past its region
+  // Pick a first offset past the region
+  // Take offsets just above the region size and offsets with high bits set, so that a region check that loses one offset
+  // bit lets one of them in.
+  function automatic int outside_base(int pe, int index);
+    int offsets[8];
+    int region;
+    region = model.region_rows;
+    offsets = '{region, region + 1, region + 2, region + 3, region + 6, 2 * region, 128, 255};
+    return offsets[(pe + index) % 8];
+  endfunction
+
+  // Start every context of one PE at a row past its region
   task automatic region_sweep(int pe);
     int outcome;
     for (int c = 0; c < model.contexts; c++) begin
-      configure(pe, c, make_setup(OP_ADD, 0, 0, 0, model.region_rows, 0, 0));
+      configure(pe, c, make_setup(OP_ADD, 0, 0, 0, outside_base(pe, c), 0, 0));
       enable_context(pe, c, outcome);
     end
     for (int c = 0; c < model.contexts; c++) begin
       wait_idle(pe, c, 50);
-      expect_status(pe, c, (1 << STATUS_IDLE) | (1 << STATUS_ERR_REGION), "BASE at the region size");
+      expect_status(pe, c, (1 << STATUS_IDLE) | (1 << STATUS_ERR_REGION), $sformatf("BASE %0d past the region", outside_base(pe, c)));
     end
   endtask
 
@@ -1305,6 +1334,13 @@ module vpe_tb;
 
       // Forward from every context to its own destination
       for (int c = 0; c < model.contexts; c++) start_context(p, c, make_setup(OP_ADD, 0, 1, c, 0, 0, 0));
+
+      // Ignore unlisted and STATUS writes to a running context without a flag
+      for (int c = 0; c < model.contexts; c++) begin
+        reg_write(context_address(p, c, FIELD_STRIDE2 + 1 + (p + c + 3) % (15 - FIELD_STRIDE2)), random.next());
+        reg_write(context_address(p, c, FIELD_STATUS), random.next());
+        expect_status(p, c, 1 << STATUS_RUNNING, "unlisted and STATUS writes while forwarding");
+      end
 
       // Flag a field write to a running context
       for (int c = 0; c < model.contexts; c++) begin
