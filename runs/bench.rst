@@ -73,9 +73,9 @@ Fields 12 and 13 of context 3 wrote ``STRIDE2`` in ``test=ops`` (``sweep pass 0:
    :header: Level, Bench, "All, 26 of 30 needed", "Control, 14 of 20 needed", Command
 
    ``vpe_tile``, a7a7a1f, 28, 18, "full sign-off of the tile"
-   ``vpe_tile``, with the tests above, 30, 19, "``signoff run signoff/vpe_tile.toml --only lock,design,bench,mutants -j 4``"
+   ``vpe_tile``, bench of 488d109, 30, 19, "``signoff run signoff/vpe_tile.toml --only lock,design,bench,mutants -j 4``"
    ``vpe_cluster``, a7a7a1f, 29, 19, "``make ci-function``"
-   ``vpe_cluster``, with the tests above, 29, 19, "``signoff run signoff/vpe_cluster.toml --only lock,design,bench,coverage,mutants -j 4``"
+   ``vpe_cluster``, bench of 488d109, 29, 19, "``signoff run signoff/vpe_cluster.toml --only lock,design,bench,coverage,mutants -j 4``"
 
 Both draws are sign-off's seed 1.
 At the tile, survivors 13, 26 and 94 are caught by ``test=errors``, ``test=errors`` and ``test=sat32``, and survivor 95 remains.

@@ -29,7 +29,7 @@ Neither level gives SIGNOFF PASS yet, and every miss is listed in `signoff/pendi
 | Vt mix per level | RVT 30% or more, SLVT 35% or less | tile RVT 78.9%, SLVT 14.1%; top not measured yet | tile-route-2, cluster-route-1 (before recovery) |
 | DRC and LVS | clean | tile clean | tile-signoff-1 |
 | Coverage of lines and branches | 90% | 100% and 100% at both levels | tile-signoff-1, CI |
-| Mutants caught | 85%, 70% in control | tile 93.3%, 90.0%; top 29 of 30, 19 of 20 | tile-signoff-1, CI |
+| Mutants caught | 85%, 70% in control | tile 30 of 30, 19 of 20; top 29 of 30, 19 of 20 | bench of 488d109 |
 
 ## RTL freeze
 
@@ -79,4 +79,4 @@ These are the misses and the work still to come, each with the record that gives
 - The top's own logic has 32,029 cells against the specification's ceiling of 28,000 (runs/cluster_placement.rst).
 - The tile has 33,938 cells against the planned 24,000, at the smallest legal `CONTEXTS` (runs/tile_contexts.rst).
 - Vt recovery has not been run, so both levels hold their flow's Vt mix, which already meets the specification's shares.
-- The tile's sign-off mutants left four survivors, which are being given tests (runs/bench.rst).
+- Three mutants survive: one changes the order of reads between contexts, which the interface leaves free, one changes PE 6's read arbiter in the same way, and one inverts a clock gate's clock in a way that zero-delay simulation cannot see (runs/bench.rst).
