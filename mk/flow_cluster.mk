@@ -96,3 +96,13 @@ cluster-bumps: cluster-floorplan
 .PHONY: cluster-tile-pins
 cluster-tile-pins: cluster-grt
 	CLUSTER_ODB=$(CLUSTER_RESULTS)/5_1_grt.odb openroad -no_init -no_splash -threads 4 -exit flow/scripts/cluster_tile_pins.tcl
+
+# Name the lockup latches' output nets apart from the latches in a routed top
+.PHONY: cluster-lockup-nets
+cluster-lockup-nets:
+	CLUSTER_ODB=$(CLUSTER_RESULTS)/6_final.odb openroad -no_init -no_splash -exit flow/scripts/cluster_lockup_nets.tcl
+
+# Draw the routed top
+.PHONY: cluster-route-picture
+cluster-route-picture: cluster-route
+	$(call layout_picture,$(CLUSTER_RESULTS)/6_final.odb,runs/vpe_cluster_routed.png,500,400)

@@ -53,7 +53,7 @@ You need these tools on the path, as installed on the project's machines: `signo
 | `make flat-timing` | Flat timing of the top with all eight tiles, from both sign-off runs |
 | `make vt-share`, `make utilization`, `make clock-report` | Vt share, utilization and clock arrival of a database |
 
-`make ci` took 16 minutes 57 seconds from a clean clone of commit b25c874, before coverage was added to it.
+`make ci` took 23 minutes 54 seconds from a clean clone of commit 488d109 with an empty `HOME`, with coverage in it and a 14-thread detailed route running beside it on the same machine (16 minutes 57 seconds for commit b25c874, before coverage, on a quiet machine).
 `make signoff` takes several hours, most of it in detailed routing (1 hour 50 minutes for the tile on eight threads).
 Each flow stage is redone when the content of its inputs changes, so a fresh checkout rebuilds every result from committed files.
 Keep `build/` as a link to a folder outside the checkout if you want results to survive a new checkout.
