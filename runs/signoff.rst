@@ -30,7 +30,7 @@ Lines and branches covered     90%                100%, 100%
 ============================== =================== =====================================
 
 The structure check found the eight scan lockup latches, bit 3 of ``res_src`` and ``fwd_crd_out_src`` (tied at ``CONTEXTS`` = 6) and the 18 upper bits of ``cfg_wdata`` that no tile register reads.
-Each is now listed under ``[[allow]]`` in ``signoff/vpe_tile.toml`` with its reason, so the next run judges them.
+Each is now listed under ``[[allow]]`` in ``signoff/vpe_tile.toml`` with its reason, and ``signoff run signoff/vpe_tile.toml --only structure`` then passed all 7 items.
 
 The slack misses are all at input ports.
 The worst setup path runs from ``rd_req_ready`` to the read port's skid flag, and the worst hold path from ``cfg_sel`` to ``cfg_valid``::

@@ -42,6 +42,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch between the top's scan segment and PE 0, clocked on the low phase of clk"
 
+# Registers are 32 bits wide at word addresses, so the two lowest address bits are not decoded.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word at a word address, so bits 1 and 0 of the APB address are not decoded"
+
 # Port budgets in shift mode
 # The locked budgets name func only. Shift keeps the same delays at its 10 ns period, so the
 # functional ports stay timed while the chains shift.
