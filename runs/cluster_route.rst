@@ -83,3 +83,21 @@ The overflow sat where the top's cells are densest, at 70 to 90% of 10 um bins i
 The repair on global-route wires left hold at -60.5 ps on scan shift paths between drain-merge entries behind different clock gates, where the tree's 274 ps of skew at the slow corner falls, and the whole stage took 72 minutes.
 Every pin of PE 0 and PE 7 is on a routed net (``make cluster-tile-pins``, see *Project checks*), apart from outputs that nothing reads.
 The top's tree is the weakest part of this pass: its skew is many times the tile's, and a tree balanced by hand against the tiles' insertion delay is the next step for it.
+
+Clock arrival by unit
+---------------------
+
+The late clock arrival of every register at the slow corner, read from the globally routed top with wires estimated from the route guides, spreads as follows (``u_pe*/clk`` is the tiles' pin, whose registers follow about 225 ps later)::
+
+    unit u_apb_slave                89 regs  min    99.4 mean   101.9 max   105.2   (pclk)
+    unit u_cfg_bus                  98 regs  min   707.1 mean   716.9 max   741.1
+    unit u_chain                  3105 regs  min   441.8 mean   733.8 max   898.8
+    unit u_drain_merge            6989 regs  min   550.5 mean   758.9 max   905.7
+    unit u_feeder                 2352 regs  min   557.0 mean   749.2 max   839.8
+    unit u_fill_dist               855 regs  min   559.5 mean   741.6 max   873.0
+    tile pin u_pe0/clk 438.9   u_pe1/clk 514.7   u_pe2/clk 468.4   u_pe3/clk 420.4
+    tile pin u_pe4/clk 450.2   u_pe5/clk 442.0   u_pe6/clk 446.6   u_pe7/clk 421.7
+
+The tiles' registers therefore sit 20 to 100 ps before the mean of the top's, which is close enough for the tree builder's balancing by the views' insertion delay.
+The spread inside each unit is the problem: every unit spans 280 to 460 ps, from the gated branches of the chain stages, the drain-merge entries and the feeders, which the tree builder balances only coarsely against the free branches.
+The next pass needs a tree that balances the gated branches, or fewer and larger gated groups in the drain merge.
