@@ -26,7 +26,7 @@ Neither level gives SIGNOFF PASS yet, and every miss is listed in `signoff/pendi
 | Top's own cells at synthesis | 14,000 planned, 28,000 ceiling | 32,029 (**over**) | cluster-synth-1 |
 | Tile outline | 62% routed, height 1.2 x width | 96.336 x 115.560 um, 59.3% routed | tile-route-2 |
 | Top die, channels | channels of 10 um at most | 434.384 x 354.352 um, widest channel 9.856 um | cluster-route-1 |
-| Vt mix per level | RVT 30% or more, SLVT 35% or less | tile RVT 78.9%, SLVT 14.1%; top not measured yet | tile-route-2, cluster-route-1 (before recovery) |
+| Vt mix per level | RVT 30% or more, SLVT 35% or less | tile RVT 78.9%, SLVT 14.1%; top RVT 82.5%, SLVT 0% (global route) | tile-route-2, cluster-route-1 (before recovery) |
 | DRC and LVS | clean | tile clean | tile-signoff-1 |
 | Coverage of lines and branches | 90% | 100% and 100% at both levels | tile-signoff-1, CI |
 | Mutants caught | 85%, 70% in control | tile 30 of 30, 19 of 20; top 29 of 30, 19 of 20 | bench of 488d109 |
