@@ -101,3 +101,17 @@ The late clock arrival of every register at the slow corner, read from the globa
 The tiles' registers therefore sit 20 to 100 ps before the mean of the top's, which is close enough for the tree builder's balancing by the views' insertion delay.
 The spread inside each unit is the problem: every unit spans 280 to 460 ps, from the gated branches of the chain stages, the drain-merge entries and the feeders, which the tree builder balances only coarsely against the free branches.
 The next pass needs a tree that balances the gated branches, or fewer and larger gated groups in the drain merge.
+
+Detailed route (cluster-route-1, running)
+-----------------------------------------
+
+Detailed routing of the top started on seven threads and was restarted on fourteen after its first pass had reached 10% in 9 minutes.
+Its pin access and first two passes read::
+
+    [INFO DRT-0199]   Number of violations = 27803.
+    [INFO DRT-0267] cpu time = 09:00:57, elapsed time = 00:48:56, memory = 19369.48 (MB), peak = 22261.04 (MB)
+    [INFO DRT-0199]   Number of violations = 4437.
+    [INFO DRT-0267] cpu time = 12:34:32, elapsed time = 00:58:05, memory = 20240.25 (MB), peak = 23916.09 (MB)
+
+Each pass covers the whole die of 434 x 354 um, fourteen times the tile's area, so a pass takes two to three times as long as the tile's on twice the threads.
+The third pass was running when this record was written, so the top has no routed database, GDS or sign-off run yet.
