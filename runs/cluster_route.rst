@@ -102,16 +102,28 @@ The tiles' registers therefore sit 20 to 100 ps before the mean of the top's, wh
 The spread inside each unit is the problem: every unit spans 280 to 460 ps, from the gated branches of the chain stages, the drain-merge entries and the feeders, which the tree builder balances only coarsely against the free branches.
 The next pass needs a tree that balances the gated branches, or fewer and larger gated groups in the drain merge.
 
-Detailed route (cluster-route-1, running)
------------------------------------------
+Detailed route (cluster-route-1)
+--------------------------------
 
 Detailed routing of the top started on seven threads and was restarted on fourteen after its first pass had reached 10% in 9 minutes.
-Its pin access and first two passes read::
+It ran all 64 passes in 3 hours 32 minutes and ended with one marker::
 
-    [INFO DRT-0199]   Number of violations = 27803.
-    [INFO DRT-0267] cpu time = 09:00:57, elapsed time = 00:48:56, memory = 19369.48 (MB), peak = 22261.04 (MB)
-    [INFO DRT-0199]   Number of violations = 4437.
-    [INFO DRT-0267] cpu time = 12:34:32, elapsed time = 00:58:05, memory = 20240.25 (MB), peak = 23916.09 (MB)
+    [INFO DRT-0199]   Number of violations = 27803.     first pass, 49 min
+    [INFO DRT-0199]   Number of violations = 4437.      58 min
+    [INFO DRT-0199]   Number of violations = 3274.      32 min
+    [INFO DRT-0199]   Number of violations = 155.       18 min
+    [INFO DRT-0199]   Number of violations = 1.         passes 30 to 64
+    [INFO DRT-0267] cpu time = 39:00:08, elapsed time = 03:31:58, memory = 18531.93 (MB), peak = 23916.09 (MB)
 
-Each pass covers the whole die of 434 x 354 um, fourteen times the tile's area, so a pass takes two to three times as long as the tile's on twice the threads.
-The third pass was running when this record was written, so the top has no routed database, GDS or sign-off run yet.
+    violation type: Metal Spacing
+        srcs: net:chain_data\[815\] inst:u_feeder2/u_sram/u_macro
+        bbox = (314.3160, 219.1680) - (314.3340, 219.1810) on Layer M3
+
+The last marker is an M3 wire of the chain bus that passes 13 nm too close to the top edge of SRAM 2's obstruction, where the channel between the SRAM row and the upper tile row begins.
+Each pass covers the whole die of 434 x 354 um, fourteen times the tile's area, so a pass took two to three times as long as the tile's on twice the threads.
+The routed top has 982,933 um of signal wire, and the flow's own drop analysis, fed from every top strap, read 0.61% on ``VDD`` (3.85 mV).
+That figure is not the specification's measure, which sign-off takes from the bump points.
+
+.. image:: vpe_cluster_routed.png
+
+The picture shows the eight tiles and SRAMs in grey, and the top's cells in the SRAM row and the channels.

@@ -31,11 +31,11 @@ The record named in the last column gives the cause and the fix wherever a run d
    tile-route-2, 13e2e3c, vpe_tile, routed, -9.07, -77.4, -15.96, 0, 0, "6,426.1", tile_route.rst
    cluster-place-5, 13e2e3c, vpe_cluster, placement, -357.3, -2070.5, -6.6, , , not read, cluster_route.rst
    cluster-cts-1, 13e2e3c, vpe_cluster, clock tree, -59.53, -72.89, +1.48, , , not read, cluster_route.rst
-   cluster-route-1, 64f27f9, vpe_cluster, global route, -66.18, -131.1, -60.47, 0, not routed, not read, cluster_route.rst
+   cluster-route-1, 64f27f9, vpe_cluster, routed, -66.18, -131.1, -60.47, 0, 1 (router), not read, cluster_route.rst
 
 Run tile-route-2 is routed, and its figures are sign-off's own, from extracted parasitics: setup at the slow corner and hold at the fast one, with the DRC count of the kit's deck outside the classes that stock blocks break too. Run tile-route-1 was stopped in detailed routing, and its figures are from global routing with wires estimated from the route guides.
 Runs tile-place-1 to tile-place-3, cluster-place-1 and cluster-place-2 ran on working copies between the listed commit and the next one.
-Run cluster-route-1 gives setup and hold after its clock tree, as the flow estimated them from placement, and the hold left on scan shift paths after the repair on global-route wires; it is in detailed routing.
+Run cluster-route-1 gives setup and hold after its clock tree, as the flow estimated them from placement, the hold left on scan shift paths after the repair on global-route wires, and the router's own count of markers.
 Runs cluster-place-5 and cluster-cts-1 stopped at global routing on the pin access of the turned tiles, and cluster-place-5's setup is the scan outputs' old budget.
 Runs tile-cts-3 to tile-cts-5 give the worst hold over both corners, as the flow printed it, and their area with taps.
 Runs tile-place-5 and cluster-place-4 re-ran every stage of both levels after only the tile's typical timing view was added, and gave the same figures as tile-place-4 and cluster-place-3.

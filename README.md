@@ -4,10 +4,10 @@ Sonorant-VPE is the stream-triggered vector PE cluster of a CGRA inference accel
 Eight hardened PE tiles (`vpe_tile`) sit in a top level (`vpe_cluster`) with one 256 x 128 operand SRAM per PE, a bank feeder per SRAM, an activation and result chain, a drain merge, a fill distribution bus and a 32-bit APB configuration port.
 Each PE runs six hardware contexts that issue 16-lane INT8 dot products (reduced to saturating INT32) and elementwise add, max and ReLU.
 
-![Routed PE tile](runs/vpe_tile_routed.png)
+![Routed cluster top](runs/vpe_cluster_routed.png)
 
 **Status: first full pass, not signed off.**
-The tile is routed to GDS and has a full sign-off run on record. The top is globally routed and its detailed routing has not finished.
+Both levels are routed. The tile has a full sign-off run on record, and the top's first sign-off run was still running when this was written.
 The RTL is frozen (see below).
 Neither level gives SIGNOFF PASS yet, and every miss is listed in `signoff/pending` with its figure.
 
@@ -75,7 +75,7 @@ Keep `build/` as a link to a folder outside the checkout if you want results to 
 These are the misses and the work still to come, each with the record that gives its figure.
 
 - The tile misses setup by 9.07 ps and hold by up to 15.96 ps at its input ports, because the derates on the clock insertion delay take most of the 150 ps capture budget (runs/signoff.rst).
-- The top is in detailed routing (4,437 violations after the second pass), so it has no GDS, sign-off run, IR drop or flat timing yet (runs/cluster_route.rst). Its clock tree has 274 ps of skew at the slow corner, which leaves hold misses on scan shift paths (runs/cluster_route.rst).
+- The top's route ends with one router marker (an M3 chain wire 13 nm from SRAM 2's edge), and its sign-off run, IR drop at the bump points and flat timing are not on record yet (runs/cluster_route.rst). Its clock tree has 274 ps of skew at the slow corner, which leaves hold misses on scan shift paths (runs/cluster_route.rst).
 - The top's own logic has 32,029 cells against the specification's ceiling of 28,000 (runs/cluster_placement.rst).
 - The tile has 33,938 cells against the planned 24,000, at the smallest legal `CONTEXTS` (runs/tile_contexts.rst).
 - Vt recovery has not been run, so both levels hold their flow's Vt mix, which already meets the specification's shares.
