@@ -126,4 +126,7 @@ That figure is not the specification's measure, which sign-off takes from the bu
 
 .. image:: vpe_cluster_routed.png
 
+The first GDS merge left the tiles empty (``[ERROR] LEF Cell 'vpe_tile' has no matching GDS/OAS cell``), because the top's settings did not name the tile's layout. ``flow/vpe_cluster/config.mk`` now gives the routed tile's GDS as ``ADDITIONAL_GDS``, and the merge then wrote the top's GDS of 165 MB.
+The lockup nets of this top were renamed in its routed database by ``make cluster-lockup-nets`` before sign-off (see *Project checks*, scan shift simulation of the top).
+
 The picture shows the eight tiles and SRAMs in grey, and the top's cells in the SRAM row and the channels.
