@@ -46,3 +46,26 @@ What would close them is a shorter insertion delay at the port registers or a po
 The ``shift`` mode gives the same figures, because its port budgets hold the same minimum of 0.
 
 Not run: the ``faults`` check has no project fault listed, and ``levels`` does not apply to the tile.
+
+Top (cluster-signoff-1, unfinished)
+-----------------------------------
+
+``signoff run signoff/vpe_cluster.toml -j 12 --record`` started on the routed top of run cluster-route-1 (commit fa88b21) at 05:06 and had not finished when this record was written, 11 minutes later, so the top has no verdict, IR drop, DRC, LVS or gatesim figure yet.
+The checks that had ended read::
+
+    PASS  lock, size, design, structure, bench, coverage, placement, grid, parasitics, corners
+    FAIL  crossings    85 crossings with no [[crossing]] entry: presetn to u_apb_reset_sync.sync_first, rst_n to u_core_reset_sync.sync_first, u_apb_slave.access_address[11] (pclk) to u_cfg_bus.unit[3] (clk) and 9 more
+    FAIL  macros       lef/vpe_tile: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, LVTP, RVTN, RVTP, SLVTN and 7 more
+    FAIL  electrical   slew/func/SS: 305 pins over; worst u_apb_slave/_607_/A 0.4947 ns (at most 0.32)
+    FAIL  slack        setup/func/SS: -0.19463 ns, scan_lockup_3/Q to u_pe0/scan_in[3]; 3 of 31273 endpoints miss
+                       hold/func/SS: -0.03361 ns, u_pe0/res_data[88] to u_drain_merge/pe_buffer[0].slot[2].data[88]; 293 endpoints miss
+                       hold/func/FF: -0.034816 ns, u_chain2/head_data[108] to u_chain3/head_data[108]; 648 endpoints miss
+    FAIL  equiv        macros: 64 of 4768 macro inputs differ from the synthesised netlist: u_pe7/scan_in[0] to [7] and 56 more
+
+The causes, as far as they were read:
+
+- crossings: the configuration lists no ``[[crossing]]`` for the two reset synchronizers and the handshake between the APB slave and the configuration bus; the drafts that sign-off wrote are the next step.
+- macros: the top was placed and routed against the LEF written from the tile's global-route database, and is now checked against the routed tile's, whose implant obstructions differ. A top rebuilt against the routed views, as ``make signoff`` does, removes this.
+- electrical: slew at the slow corner on APB and chain nets, which the top's repair did not reach.
+- slack: the setup miss is the scan path from the lockup latch into PE 0 timed in ``func``; the hold misses follow the top tree's skew (274 ps at the slow corner, see *Top clock tree and routing*).
+- equiv: the tiles' scan inputs are tied in the synthesized netlist and stitched in the layout, and ``[[inserted]]`` names only the top's own scan ports.

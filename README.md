@@ -7,7 +7,7 @@ Each PE runs six hardware contexts that issue 16-lane INT8 dot products (reduced
 ![Routed cluster top](runs/vpe_cluster_routed.png)
 
 **Status: first full pass, not signed off.**
-Both levels are routed. The tile has a full sign-off run on record, and the top's first sign-off run was still running when this was written.
+Both levels are routed to GDS. The tile has a full sign-off run on record. The top's first sign-off run had not finished when this pass ended, and the checks it had completed are in runs/signoff.rst.
 The RTL is frozen (see below).
 Neither level gives SIGNOFF PASS yet, and every miss is listed in `signoff/pending` with its figure.
 
@@ -19,7 +19,7 @@ Neither level gives SIGNOFF PASS yet, and every miss is listed in `signoff/pendi
 | Sustained forwarding issue rate, PEs 1 to 7 | 900 or more | 999 | tile-signoff-1 (bench `test=forward`) |
 | Tile setup, slow corner | 0 or better | -9.07 ps at input ports (**miss**) | tile-signoff-1 |
 | Tile hold, fast and slow corners | 0 or better | -15.96 ps FF, -11.33 ps SS at input ports (**miss**) | tile-signoff-1 |
-| Top setup and hold | 0 or better | -66.2 ps setup, hold -60.5 ps on scan paths (flow estimate at global route) | cluster-route-1 |
+| Top setup and hold | 0 or better | setup -194.6 ps (a scan path in func), hold -33.6 ps SS and -34.8 ps FF (**miss**) | cluster-signoff-1 (unfinished) |
 | Tile static IR drop | 1.0% | 0.24% | tile-signoff-1 |
 | Top static IR drop | 2.0% | not measured yet | |
 | Tile cells, `CONTEXTS` = 6 | 24,000 planned, 48,000 ceiling | 33,938 synthesized, 36,575 placed | tile-signoff-1 |
@@ -75,7 +75,7 @@ Keep `build/` as a link to a folder outside the checkout if you want results to 
 These are the misses and the work still to come, each with the record that gives its figure.
 
 - The tile misses setup by 9.07 ps and hold by up to 15.96 ps at its input ports, because the derates on the clock insertion delay take most of the 150 ps capture budget (runs/signoff.rst).
-- The top's route ends with one router marker (an M3 chain wire 13 nm from SRAM 2's edge), and its sign-off run, IR drop at the bump points and flat timing are not on record yet (runs/cluster_route.rst). Its clock tree has 274 ps of skew at the slow corner, which leaves hold misses on scan shift paths (runs/cluster_route.rst).
+- The top's route ends with one router marker (an M3 chain wire 13 nm from SRAM 2's edge). Its first sign-off run did not finish, and it had failed crossings, macros (tile LEF), electrical (slew), slack and equiv (tile scan inputs) by then; IR drop at the bump points, DRC, LVS and flat timing of the top are not on record yet (runs/signoff.rst). Its clock tree has 274 ps of skew at the slow corner, which leaves hold misses on scan shift paths (runs/cluster_route.rst).
 - The top's own logic has 32,029 cells against the specification's ceiling of 28,000 (runs/cluster_placement.rst).
 - The tile has 33,938 cells against the planned 24,000, at the smallest legal `CONTEXTS` (runs/tile_contexts.rst).
 - Vt recovery has not been run, so both levels hold their flow's Vt mix, which already meets the specification's shares.
