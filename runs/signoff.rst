@@ -62,10 +62,18 @@ The checks that had ended read::
                        hold/func/FF: -0.034816 ns, u_chain2/head_data[108] to u_chain3/head_data[108]; 648 endpoints miss
     FAIL  equiv        macros: 64 of 4768 macro inputs differ from the synthesised netlist: u_pe7/scan_in[0] to [7] and 56 more
 
+By 05:25 it had also passed gatesim (the bench on the top's final netlist with the tiles' netlists, 24 of 24), power, exceptions and constrained, and failed two more::
+
+    FAIL  clocks       port_skew/func/SS/clk: 0.12814 ns (at most 0.0588), u_chain0/tail_valid at 0.7704, mean 0.6423; 5 of 822 port registers over
+                       slew/func/TT: 374 ps (at most 60), u_chain6/tail_data[94]/CLK; 302 of 13408 pins over
+    FAIL  sdc          input_delay/func: scan_in[0] to scan_in[7]: no [[timing.port]] gives input_ns (the SDC has [0, 0] ns); scan_in[8] likewise
+
 The causes, as far as they were read:
 
 - crossings: the configuration lists no ``[[crossing]]`` for the two reset synchronizers and the handshake between the APB slave and the configuration bus; the drafts that sign-off wrote are the next step.
 - macros: the top was placed and routed against the LEF written from the tile's global-route database, and is now checked against the routed tile's, whose implant obstructions differ. A top rebuilt against the routed views, as ``make signoff`` does, removes this.
 - electrical: slew at the slow corner on APB and chain nets, which the top's repair did not reach.
 - slack: the setup miss is the scan path from the lockup latch into PE 0 timed in ``func``; the hold misses follow the top tree's skew (274 ps at the slow corner, see *Top clock tree and routing*).
+- clocks: the top tree's leaves behind the chain stages' clock gates are slow and late, the same skew as the hold misses.
+- sdc: the scan ports have no ``[[timing.port]]`` entry in the top's configuration, which the ``func`` budget of 0 now needs.
 - equiv: the tiles' scan inputs are tied in the synthesized netlist and stitched in the layout, and ``[[inserted]]`` names only the top's own scan ports.
