@@ -75,7 +75,7 @@ Keep `build/` as a link to a folder outside the checkout if you want results to 
 These are the misses and the work still to come, each with the record that gives its figure.
 
 - The tile misses setup by 9.07 ps and hold by up to 15.96 ps at its input ports, because the derates on the clock insertion delay take most of the 150 ps capture budget (runs/signoff.rst).
-- The top's route ends with one router marker (an M3 chain wire 13 nm from SRAM 2's edge). Its first sign-off run did not finish, and it had failed crossings, macros (tile LEF), electrical (slew), slack and equiv (tile scan inputs) by then; IR drop at the bump points, DRC, LVS and flat timing of the top are not on record yet (runs/signoff.rst). Its clock tree has 274 ps of skew at the slow corner, which leaves hold misses on scan shift paths (runs/cluster_route.rst).
+- The top's route ends with one router marker (an M3 chain wire 13 nm from SRAM 2's edge). Its first sign-off run did not finish, and it had passed gatesim and power and failed crossings, macros (tile LEF), electrical (slew), slack, equiv (tile scan inputs), clocks (port skew, clock slew) and sdc (scan port budgets) by then; IR drop at the bump points, DRC, LVS and flat timing of the top are not on record yet (runs/signoff.rst). Its clock tree has 274 ps of skew at the slow corner, which leaves hold misses on scan shift paths (runs/cluster_route.rst).
 - The top's own logic has 32,029 cells against the specification's ceiling of 28,000 (runs/cluster_placement.rst).
 - The tile has 33,938 cells against the planned 24,000, at the smallest legal `CONTEXTS` (runs/tile_contexts.rst).
 - Vt recovery has not been run, so both levels hold their flow's Vt mix, which already meets the specification's shares.
