@@ -31,7 +31,9 @@ The record named in the last column gives the cause and the fix wherever a run d
    tile-route-2, 13e2e3c, vpe_tile, routed, -9.07, -77.4, -15.96, 0, 0, "6,426.1", tile_route.rst
    cluster-place-5, 13e2e3c, vpe_cluster, placement, -357.3, -2070.5, -6.6, , , not read, cluster_route.rst
    cluster-cts-1, 13e2e3c, vpe_cluster, clock tree, -59.53, -72.89, +1.48, , , not read, cluster_route.rst
+   tile-signoff-1, 64f27f9, vpe_tile, sign-off, -9.07, -77.4, -15.96, 0, 0, "6,426.1", signoff.rst
    cluster-route-1, 64f27f9, vpe_cluster, routed, -66.18, -131.1, -60.47, 0, 1 (router), not read, cluster_route.rst
+   cluster-signoff-1, fa88b21, vpe_cluster, sign-off (unfinished), -194.6, -324, -34.8, 0, not read, not read, signoff.rst
 
 Run tile-route-2 is routed, and its figures are sign-off's own, from extracted parasitics: setup at the slow corner and hold at the fast one, with the DRC count of the kit's deck outside the classes that stock blocks break too. Run tile-route-1 was stopped in detailed routing, and its figures are from global routing with wires estimated from the route guides.
 Runs tile-place-1 to tile-place-3, cluster-place-1 and cluster-place-2 ran on working copies between the listed commit and the next one.

@@ -15,20 +15,20 @@ Neither level gives SIGNOFF PASS yet, and every miss is listed in `signoff/pendi
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained issue rate, four contexts per PE | 900 per 1000 cycles or more | 999 (slowest PE) | tile-signoff-1 (bench `test=workload`) |
-| Sustained forwarding issue rate, PEs 1 to 7 | 900 or more | 999 | tile-signoff-1 (bench `test=forward`) |
-| Tile setup, slow corner | 0 or better | -9.07 ps at input ports (**miss**) | tile-signoff-1 |
-| Tile hold, fast and slow corners | 0 or better | -15.96 ps FF, -11.33 ps SS at input ports (**miss**) | tile-signoff-1 |
-| Top setup and hold | 0 or better | setup -194.6 ps (a scan path in func), hold -33.6 ps SS and -34.8 ps FF (**miss**) | cluster-signoff-1 (unfinished) |
-| Tile static IR drop | 1.0% | 0.24% | tile-signoff-1 |
+| Sustained issue rate, four contexts per PE | 900 per 1000 cycles or more | 999 (slowest PE) | tile-signoff-1, commit 64f27f9 (bench `test=workload`) |
+| Sustained forwarding issue rate, PEs 1 to 7 | 900 or more | 999 | tile-signoff-1, commit 64f27f9 (bench `test=forward`) |
+| Tile setup, slow corner | 0 or better | -9.07 ps at input ports (**miss**) | tile-signoff-1, commit 64f27f9 |
+| Tile hold, fast and slow corners | 0 or better | -15.96 ps FF, -11.33 ps SS at input ports (**miss**) | tile-signoff-1, commit 64f27f9 |
+| Top setup and hold | 0 or better | setup -194.6 ps (a scan path in func), hold -33.6 ps SS and -34.8 ps FF (**miss**) | cluster-signoff-1 (unfinished), commit fa88b21 |
+| Tile static IR drop | 1.0% | 0.24% | tile-signoff-1, commit 64f27f9 |
 | Top static IR drop | 2.0% | not measured yet | |
-| Tile cells, `CONTEXTS` = 6 | 24,000 planned, 48,000 ceiling | 33,938 synthesized, 36,575 placed | tile-signoff-1 |
-| Top's own cells at synthesis | 14,000 planned, 28,000 ceiling | 32,029 (**over**) | cluster-synth-1 |
-| Tile outline | 62% routed, height 1.2 x width | 96.336 x 115.560 um, 59.3% routed | tile-route-2 |
-| Top die, channels | channels of 10 um at most | 434.384 x 354.352 um, widest channel 9.856 um | cluster-route-1 |
-| Vt mix per level | RVT 30% or more, SLVT 35% or less | tile RVT 78.9%, SLVT 14.1%; top RVT 82.5%, SLVT 0% (global route) | tile-route-2, cluster-route-1 (before recovery) |
-| DRC and LVS | clean | tile clean | tile-signoff-1 |
-| Coverage of lines and branches | 90% | 100% and 100% at both levels | tile-signoff-1, CI |
+| Tile cells, `CONTEXTS` = 6 | 24,000 planned, 48,000 ceiling | 33,938 synthesized, 36,575 placed | tile-signoff-1, commit 64f27f9 |
+| Top's own cells at synthesis | 14,000 planned, 28,000 ceiling | 32,029 (**over**) | cluster-synth-1, commit eba0302 |
+| Tile outline | 62% routed, height 1.2 x width | 96.336 x 115.560 um, 59.3% routed | tile-route-2, commit 13e2e3c |
+| Top die, channels | channels of 10 um at most | 434.384 x 354.352 um, widest channel 9.856 um | cluster-route-1, commit 64f27f9 |
+| Vt mix per level | RVT 30% or more, SLVT 35% or less | tile RVT 78.9%, SLVT 14.1%; top RVT 82.5%, SLVT 0% (global route) | tile-route-2 (13e2e3c), cluster-route-1 (64f27f9), before recovery |
+| DRC and LVS | clean | tile clean | tile-signoff-1, commit 64f27f9 |
+| Coverage of lines and branches | 90% | 100% and 100% at both levels | tile-signoff-1 (64f27f9), CI of 488d109 |
 | Mutants caught | 85%, 70% in control | tile 30 of 30, 19 of 20; top 29 of 30, 19 of 20 | bench of 488d109 |
 
 ## RTL freeze
@@ -53,7 +53,7 @@ You need these tools on the path, as installed on the project's machines: `signo
 | `make flat-timing` | Flat timing of the top with all eight tiles, from both sign-off runs |
 | `make vt-share`, `make utilization`, `make clock-report` | Vt share, utilization and clock arrival of a database |
 
-`make ci` took 23 minutes 54 seconds from a clean clone of commit 488d109 with an empty `HOME`, with coverage in it and a 14-thread detailed route running beside it on the same machine (16 minutes 57 seconds for commit b25c874, before coverage, on a quiet machine).
+`make ci` took 23 minutes 54 seconds, over the 20-minute aim, from a clean clone of commit 488d109 with an empty `HOME`, with coverage in it and a 14-thread detailed route running beside it on the same machine (16 minutes 57 seconds for commit b25c874, before coverage, on a quiet machine). The later commits change documents, run records, the top's sign-off configuration and make targets, and CI has not been run on them.
 `make signoff` takes several hours, most of it in detailed routing (1 hour 50 minutes for the tile on eight threads).
 Each flow stage is redone when the content of its inputs changes, so a fresh checkout rebuilds every result from committed files.
 Keep `build/` as a link to a folder outside the checkout if you want results to survive a new checkout.
