@@ -21,29 +21,24 @@ CLUSTER_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*'
 
 # Inputs whose contents decide each stage
+# Synthesis reads only the tile's ports from its views, so it takes their list, and the tile's timing
+# counts from placement on.
+CLUSTER_TILE_PORTS = $(CLUSTER_WORK)/tile_ports.txt
 CLUSTER_SYNTH_INPUTS = $(CLUSTER_VERILOG) constraints/vpe_cluster.sdc flow/vpe_cluster/config.mk mk/flow_cluster.mk \
-  flow/scripts/tile_scan_swap.tcl $(wildcard $(CLUSTER_TILE_VIEWS)/vpe_tile*.lib)
-CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_STAMPS)/synth $(wildcard $(CLUSTER_TILE_VIEWS)/vpe_tile*.lef) \
+  flow/scripts/tile_scan_swap.tcl $(CLUSTER_TILE_PORTS)
+CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_STAMPS)/synth $(CLUSTER_TILE_VIEWS)/vpe_tile.lef \
   flow/scripts/cluster_die.tcl flow/scripts/cluster_macros.tcl flow/scripts/cluster_pins.tcl flow/scripts/cluster_pdn.tcl
 CLUSTER_PLACE_INPUTS = $(CLUSTER_STAMPS)/floorplan flow/scripts/cluster_place_report.tcl flow/scripts/cluster_scan_stitch.tcl \
-  flow/scripts/cluster_pin_place.tcl \
-  flow/scripts/connect_supplies.tcl
+  flow/scripts/cluster_pin_place.tcl flow/scripts/connect_supplies.tcl $(CLUSTER_TILE_VIEWS)/vpe_tile_slow.lib \
+  $(CLUSTER_TILE_VIEWS)/vpe_tile_fast.lib
 CLUSTER_CTS_INPUTS = $(CLUSTER_STAMPS)/place flow/scripts/cluster_cts_sram.tcl flow/scripts/cluster_cts.tcl \
-  flow/scripts/tile_wire_rc.tcl
+  flow/scripts/clock_gates.tcl flow/scripts/tile_wire_rc.tcl
 CLUSTER_GRT_INPUTS = $(CLUSTER_STAMPS)/cts flow/scripts/cluster_route_setup.tcl
 CLUSTER_ROUTE_INPUTS = $(CLUSTER_STAMPS)/grt flow/scripts/cluster_layer_rc.tcl
 
-# Run a stage unless its inputs hash to the stamp of its last good run and its database is there
-# $(1) stage, $(2) input files, $(3) ORFS targets, $(4) database. A stage that fails leaves no stamp.
-cluster_stage = mkdir -p $(CLUSTER_STAMPS); \
-  hash=$$(cat $(2) | sha256sum | cut -c1-16); \
-  if [ -f $(4) ] && [ "$$hash" = "$$(cat $(CLUSTER_STAMPS)/$(1) 2>/dev/null)" ]; then \
-    echo "cluster-$(1): inputs unchanged ($$hash), database kept"; \
-  else \
-    echo "cluster-$(1): inputs $$hash, running $(3)"; \
-    rm -f $(CLUSTER_STAMPS)/$(1); \
-    $(CLUSTER_ORFS) $(3) && echo $$hash > $(CLUSTER_STAMPS)/$(1); \
-  fi
+# Run a stage through ORFS
+# Arguments: stage, input files, ORFS targets, database.
+cluster_stage = $(call run_stage,cluster-$(1),$(CLUSTER_STAMPS)/$(1),$(2),$(CLUSTER_ORFS) $(3),$(4))
 
 .PHONY: cluster-views cluster-synth cluster-floorplan cluster-place cluster-check-floorplan cluster-clean \
   cluster-cts cluster-grt cluster-route
@@ -53,6 +48,10 @@ cluster_stage = mkdir -p $(CLUSTER_STAMPS); \
 cluster-views: $(if $(filter $(CURDIR)/build/flow/vpe_tile_route/abstract,$(CLUSTER_TILE_VIEWS)),tile-route-abstract)
 	@test -f $(CLUSTER_TILE_VIEWS)/vpe_tile.lef || { echo "cluster-views: no tile LEF in $(CLUSTER_TILE_VIEWS)"; exit 1; }
 	@ls $(CLUSTER_TILE_VIEWS)/vpe_tile*.lib >/dev/null 2>&1 || { echo "cluster-views: no tile Liberty in $(CLUSTER_TILE_VIEWS)"; exit 1; }
+	@mkdir -p $(CLUSTER_WORK)
+	@awk '$$1 == "PIN" { pin = $$2 } $$1 == "DIRECTION" && pin != "" { print pin, $$2; pin = "" }' \
+	  $(CLUSTER_TILE_VIEWS)/vpe_tile.lef | sort > $(CLUSTER_TILE_PORTS)
+	@test -s $(CLUSTER_TILE_PORTS) || { echo "cluster-views: no ports read from the tile LEF"; exit 1; }
 
 # Synthesis, the tile a black box
 cluster-synth: cluster-views

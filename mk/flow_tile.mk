@@ -29,30 +29,29 @@ TILE_FLOORPLAN_INPUTS = flow/vpe_tile/config.mk flow/scripts/tile_outline.tcl fl
 TILE_GP_INPUTS = flow/vpe_tile/config.mk flow/scripts/tile_pins.tcl flow/scripts/tile_scan_stitch.tcl \
 	flow/scripts/connect_supplies.tcl
 TILE_PLACE_INPUTS = flow/vpe_tile/config.mk flow/scripts/tile_place_repair.tcl flow/scripts/connect_supplies.tcl
-TILE_ABSTRACT_INPUTS = flow/vpe_tile/config.mk
+TILE_ABSTRACT_INPUTS = flow/vpe_tile/config.mk flow/scripts/tile_lef_obstruct.py
 
-# Run a stage when its inputs' content changed
-# The stamp hashes the inputs and the previous stage's stamp, because the checkout's file dates are new
-# in every session. Arguments: stage, inputs, previous stage, command, result.
-define tile_stage
-.PHONY: tile-$(1)
-tile-$(1): $(if $(3),tile-$(3))
-	@mkdir -p $(TILE_STAMPS)
-	@want=$$$$(cat $(2) $(if $(3),$(TILE_STAMPS)/$(3).done) | sha256sum | cut -c1-16); \
-	if [ -f $(5) ] && [ "$$$$want" = "$$$$(cat $(TILE_STAMPS)/$(1).done 2>/dev/null)" ]; then \
-	  echo "tile-$(1): up to date ($$$$want)"; \
-	else \
-	  echo "tile-$(1): running ($$$$want)"; \
-	  rm -f $(TILE_STAMPS)/$(1).done; \
-	  ( $(4) ) && echo $$$$want > $(TILE_STAMPS)/$(1).done; \
-	fi
-endef
+# Stages
+# Each stage lists the previous stage's stamp among its inputs.
+.PHONY: tile-netlist
+tile-netlist:
+	@$(call run_stage,tile-netlist,$(TILE_STAMPS)/netlist.done,$(TILE_NETLIST_INPUTS),$(TILE_ORFS) do-yosys-canonicalize do-yosys,$(TILE_RESULTS)/1_2_yosys.v)
 
-$(eval $(call tile_stage,netlist,$(TILE_NETLIST_INPUTS),,$(TILE_ORFS) do-yosys-canonicalize do-yosys,$(TILE_RESULTS)/1_2_yosys.v))
-$(eval $(call tile_stage,synth,$(TILE_SYNTH_INPUTS),netlist,$(TILE_ORFS) do-1_synth,$(TILE_RESULTS)/1_synth.odb))
-$(eval $(call tile_stage,floorplan,$(TILE_FLOORPLAN_INPUTS),synth,$(TILE_ORFS) do-floorplan,$(TILE_RESULTS)/2_floorplan.odb))
-$(eval $(call tile_stage,gp,$(TILE_GP_INPUTS),floorplan,$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(TILE_RESULTS)/3_3_place_gp.odb))
-$(eval $(call tile_stage,place,$(TILE_PLACE_INPUTS),gp,$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(TILE_RESULTS)/3_place.odb))
+.PHONY: tile-synth
+tile-synth: tile-netlist
+	@$(call run_stage,tile-synth,$(TILE_STAMPS)/synth.done,$(TILE_SYNTH_INPUTS) $(TILE_STAMPS)/netlist.done,$(TILE_ORFS) do-1_synth,$(TILE_RESULTS)/1_synth.odb)
+
+.PHONY: tile-floorplan
+tile-floorplan: tile-synth
+	@$(call run_stage,tile-floorplan,$(TILE_STAMPS)/floorplan.done,$(TILE_FLOORPLAN_INPUTS) $(TILE_STAMPS)/synth.done,$(TILE_ORFS) do-floorplan,$(TILE_RESULTS)/2_floorplan.odb)
+
+.PHONY: tile-gp
+tile-gp: tile-floorplan
+	@$(call run_stage,tile-gp,$(TILE_STAMPS)/gp.done,$(TILE_GP_INPUTS) $(TILE_STAMPS)/floorplan.done,$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(TILE_RESULTS)/3_3_place_gp.odb)
+
+.PHONY: tile-place
+tile-place: tile-gp
+	@$(call run_stage,tile-place,$(TILE_STAMPS)/place.done,$(TILE_PLACE_INPUTS) $(TILE_STAMPS)/gp.done,$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(TILE_RESULTS)/3_place.odb)
 
 # Abstract of the placed tile, one corner a session
 # With both corners loaded, the fast view gets the slow clock-to-output and hides hold at the top.
@@ -64,9 +63,12 @@ tile_abstract_run = mkdir -p $(2) \
 	&& mv $(TILE_RESULTS)/vpe_tile_fast.lib $(2)/vpe_tile_fast.lib \
 	&& $(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(1) CORNERS=typical \
 	&& mv $(TILE_RESULTS)/vpe_tile_typical.lib $(2)/vpe_tile_typical.lib \
-	&& cp $(TILE_RESULTS)/vpe_tile.lef $(2)/vpe_tile.lef
+	&& cp $(TILE_RESULTS)/vpe_tile.lef $(2)/vpe_tile.lef \
+	&& python3 flow/scripts/tile_lef_obstruct.py $(2)/vpe_tile.lef
 
-$(eval $(call tile_stage,abstract,$(TILE_ABSTRACT_INPUTS),place,$(call tile_abstract_run,3_place,$(TILE_ABSTRACT)),$(TILE_ABSTRACT)/vpe_tile.lef))
+.PHONY: tile-abstract
+tile-abstract: tile-place
+	@$(call run_stage,tile-abstract,$(TILE_STAMPS)/abstract.done,$(TILE_ABSTRACT_INPUTS) $(TILE_STAMPS)/place.done,$(call tile_abstract_run,3_place,$(TILE_ABSTRACT)),$(TILE_ABSTRACT)/vpe_tile.lef)
 
 # Floorplan and scan check on the placed tile
 .PHONY: tile-check

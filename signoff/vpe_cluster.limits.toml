@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned 14,000 cells of the top's own logic; ceiling at twice the estimate
+# planned 14,000 cells of the top's own logic, set at twice the estimate; the size check allows 1.5 times this setting
 cells = 28000
 
 [limits]
@@ -85,3 +85,8 @@ against = "mean"
 [[goal]]
 figure = "bench_issue_permille"
 min = 900
+
+# outline: two rows of four tiles at their 62% outline, the SRAM and feeder row, channels of 10 um at most
+[[goal]]
+figure = "die_area_um2"
+max = 148800

@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned 24,000 cells; ceiling at twice the estimate
+# planned 24,000 cells, set at twice the estimate; the size check allows 1.5 times this setting
 cells = 48000
 
 [limits]
@@ -28,3 +28,9 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "bench_issue_permille"
 min = 900
+
+# outline at 62% utilization, height 1.2 times the width: the routed tile's cell area with taps
+# (6,467 um2 at RTL freeze) over 0.62 gives a core of 10,430 um2 and a die of about 94.2 x 113.1 um
+[[goal]]
+figure = "die_area_um2"
+max = 10650

@@ -46,9 +46,11 @@ names = ["cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cf
 reason = "no tile register field is wider than 14 bits, so the upper bits of the 32-bit write data are not read"
 
 # Port budgets
-# A path between tiles is split into 250 ps of launch, 550 ps in the top and 150 ps of capture, with
-# 35 ps of uncertainty (specification, Timing budgets). The tile's inputs arrive at the period less
-# 185 ps, and its outputs leave the period less 285 ps for the top.
+# A path between the tile and the top is split into 250 ps of launch, the top's share and a capture
+# budget, with 35 ps of uncertainty (specification, Timing budgets). Chain and operand inputs get 300 ps
+# of capture and arrive at the period less 335 ps; the other inputs get 150 ps and arrive at the period
+# less 185 ps. Outputs leave the period less 285 ps for the top. Every input arrives at least 20 ps after
+# the mean clock arrival, and every output holds at least 20 ps after it.
 [[timing.port]]
 name = "scan_en"
 input_ns = [0.0, 0.0]
@@ -59,22 +61,85 @@ against = "mean"
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.303]
+output_ns = [-0.020, 0.303]
 load_ff = 5.0
 against = "mean"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 4.715]
+output_ns = [-0.020, 4.715]
 load_ff = 5.0
+against = "mean"
+
+[[timing.port]]
+name = "fwd_crd_in_valid"
+modes = ["func"]
+input_ns = [0.020, 0.991]
+driver = "BUFx2_ASAP7_75t_R"
+against = "mean"
+
+[[timing.port]]
+name = "fwd_crd_in_src*"
+modes = ["func"]
+input_ns = [0.020, 0.991]
+driver = "BUFx2_ASAP7_75t_R"
+against = "mean"
+
+[[timing.port]]
+name = "drn_crd_in"
+modes = ["func"]
+input_ns = [0.020, 0.991]
+driver = "BUFx2_ASAP7_75t_R"
+against = "mean"
+
+[[timing.port]]
+name = "cfg_sel"
+modes = ["func"]
+input_ns = [0.020, 0.991]
+driver = "BUFx2_ASAP7_75t_R"
+against = "mean"
+
+[[timing.port]]
+name = "cfg_write"
+modes = ["func"]
+input_ns = [0.020, 0.991]
+driver = "BUFx2_ASAP7_75t_R"
+against = "mean"
+
+[[timing.port]]
+name = "cfg_addr*"
+modes = ["func"]
+input_ns = [0.020, 0.991]
+driver = "BUFx2_ASAP7_75t_R"
+against = "mean"
+
+[[timing.port]]
+name = "cfg_wdata*"
+modes = ["func"]
+input_ns = [0.020, 0.991]
+driver = "BUFx2_ASAP7_75t_R"
+against = "mean"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.020, 0.991]
+driver = "BUFx2_ASAP7_75t_R"
+against = "mean"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.020, 0.991]
+driver = "BUFx2_ASAP7_75t_R"
 against = "mean"
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.991]
-output_ns = [0.0, 0.891]
+input_ns = [0.020, 0.841]
+output_ns = [-0.020, 0.891]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 against = "mean"
@@ -82,8 +147,8 @@ against = "mean"
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 9.815]
-output_ns = [0.0, 9.715]
+input_ns = [0.020, 9.665]
+output_ns = [-0.020, 9.715]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 against = "mean"

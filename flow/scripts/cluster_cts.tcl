@@ -85,8 +85,9 @@ source $::env(CLUSTER_ROUTE_SDC)
 estimate_parasitics -placement
 cluster_tree_timing "after the tree"
 
-# Repair setup, then hold at both corners
+# Repair slew and capacitance with margins, then setup, then hold at both corners
 set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 

@@ -13,3 +13,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   $clock_pin disconnect
 }
 puts "cluster_cts_sram: [llength $::cluster_sram_clocks] SRAM clock pins taken off the clock net"
+
+# Clone the clock gates per group of registers
+source [file join [file dirname [info script]] clock_gates.tcl]

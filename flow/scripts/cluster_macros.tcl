@@ -111,3 +111,56 @@ foreach low [list $bottom_y $top_y] {
   }
 }
 puts "cluster_macros: placed 8 tiles and 8 SRAMs, $blockages soft blockages beside the tiles"
+
+# Keep routing off the SRAMs' edges
+# The router left an M3 wire 13 nm from an SRAM's obstruction (run cluster-route-1). A ring of
+# obstruction just outside each SRAM, on every layer that the SRAM's LEF obstructs, keeps wires a track
+# away. On a layer that carries the SRAM's pins, the pin edge stays open.
+set ring [expr {round(0.1 * $dbu)}]
+set rings 0
+foreach index [dict keys $srams] {
+  set inst [$block findInst [dict get $srams $index]]
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set layers {}
+  foreach obstruction [$master getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [lsearch -exact $layers $layer] < 0} {
+      lappend layers $layer
+    }
+  }
+  foreach layer $layers {
+    set open_sides {}
+    foreach iterm [$inst getITerms] {
+      set on_layer 0
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach pin_box [$mpin getGeometry] {
+          if {[$pin_box getTechLayer] eq $layer} {
+            set on_layer 1
+          }
+        }
+      }
+      if {!$on_layer} continue
+      set pin [$iterm getBBox]
+      if {[$pin xMin] - [$box xMin] < $ring} { lappend open_sides west }
+      if {[$box xMax] - [$pin xMax] < $ring} { lappend open_sides east }
+      if {[$pin yMin] - [$box yMin] < $ring} { lappend open_sides south }
+      if {[$box yMax] - [$pin yMax] < $ring} { lappend open_sides north }
+    }
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    set sides [dict create \
+      west [list [expr {$x0 - $ring}] [expr {$y0 - $ring}] $x0 [expr {$y1 + $ring}]] \
+      east [list $x1 [expr {$y0 - $ring}] [expr {$x1 + $ring}] [expr {$y1 + $ring}]] \
+      south [list $x0 [expr {$y0 - $ring}] $x1 $y0] \
+      north [list $x0 $y1 $x1 [expr {$y1 + $ring}]]]
+    dict for {side rect} $sides {
+      if {$side in $open_sides} continue
+      odb::dbObstruction_create $block $layer {*}$rect
+      incr rings
+    }
+  }
+}
+puts "cluster_macros: $rings routing keep-outs of 0.1 um along the SRAMs' edges"

@@ -29,11 +29,17 @@ set buffer_area [master_area [$db findMaster BUFx2_ASAP7_75t_R]]
 set cell_area [expr {$cell_area + $chains * $latch_area + $buffered * $buffer_area}]
 puts [format "tile_outline: %.1f um2 with %d lockup latches and %d port buffers" $cell_area $chains $buffered]
 
-# Grow to the routed stage and size the core
-set routed_area [expr {$cell_area * $::env(TILE_AREA_GROWTH)}]
+# Take the routed cell area and size the core
+# Once a routed tile exists, its cell area with taps replaces the growth estimate.
+if {[info exists ::env(TILE_ROUTED_AREA)] && $::env(TILE_ROUTED_AREA) ne ""} {
+  set routed_area $::env(TILE_ROUTED_AREA)
+  puts [format "tile_outline: %.1f um2 routed, measured" $routed_area]
+} else {
+  set routed_area [expr {$cell_area * $::env(TILE_AREA_GROWTH)}]
+  puts [format "tile_outline: %.1f um2 routed at growth %s" $routed_area $::env(TILE_AREA_GROWTH)]
+}
 set core_area [expr {$routed_area * 100.0 / $::env(TILE_UTILIZATION)}]
-puts [format "tile_outline: %.1f um2 routed at growth %s, core %.1f um2 at %s%%" \
-  $routed_area $::env(TILE_AREA_GROWTH) $core_area $::env(TILE_UTILIZATION)]
+puts [format "tile_outline: core %.1f um2 at %s%%" $core_area $::env(TILE_UTILIZATION)]
 
 # Solve the die for height = aspect x width around the margin
 # The core (W - 2m) x (aW - 2m) must hold core_area, which is a quadratic in W.
@@ -44,9 +50,9 @@ set c [expr {4.0 * $margin * $margin - $core_area}]
 set width [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
 
 # Snap to the grid
-# The width is a multiple of 0.432 um, which holds whole sites (0.054) and M5 tracks (0.048); the
-# height is a whole number of row pairs (0.54 um).
-set width_nm [expr {int(ceil($width * 1000 / 432.0)) * 432}]
+# The width is the nearest multiple of 0.432 um, which holds whole sites (0.054) and M5 tracks (0.048);
+# the height is a whole number of row pairs (0.54 um).
+set width_nm [expr {int(round($width * 1000 / 432.0)) * 432}]
 set height_nm [expr {int(round($aspect * $width_nm / 540.0)) * 540}]
 set margin_nm [expr {int(round($margin * 1000))}]
 set die [format "0 0 %.3f %.3f" [expr {$width_nm / 1000.0}] [expr {$height_nm / 1000.0}]]

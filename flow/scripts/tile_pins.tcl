@@ -5,10 +5,15 @@ set dbu [$block getDbUnitsPerMicron]
 set width [expr {double([[$block getDieArea] dx]) / $dbu}]
 
 # Sort the ports to their edges
-# North faces the SRAM row and carries the operand, result and configuration ports. West takes the
-# chain in, and east the chain out. Clock, reset and scan enable enter at the middle of the north edge.
+# North faces the SRAM row. Its west part takes the configuration ports, its middle the operand ports
+# facing the bank feeder at the middle of the column, and its east part the result and credit ports
+# facing the chain stage at the mouth of the next channel. West takes the chain in and east the chain
+# out, both at the north end, where the chain stages sit. Clock, reset and scan enable enter at the
+# middle of the north edge.
 set middle {}
-set north {}
+set config {}
+set operand {}
+set result {}
 set west {}
 set east {}
 foreach bterm [$block getBTerms] {
@@ -20,8 +25,14 @@ foreach bterm [$block getBTerms] {
     {^(clk|rst_n|scan_en)$} {
       lappend middle $name
     }
-    {^(rd_|res_|fwd_crd_in_|drn_crd_in$|cfg_)} {
-      lappend north $name
+    {^cfg_} {
+      lappend config $name
+    }
+    {^rd_} {
+      lappend operand $name
+    }
+    {^(res_|fwd_crd_in_|drn_crd_in$)} {
+      lappend result $name
     }
     {^(act_in_|fwd_in_|fwd_crd_out_|scan_in\[)} {
       lappend west $name
@@ -34,12 +45,16 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-puts "tile_pins: [llength $north] north, [llength $middle] at its middle, [llength $west] west, [llength $east] east"
+puts "tile_pins: [llength $config] configuration, [llength $operand] operand, [llength $result] result,\
+  [llength $middle] at the middle, [llength $west] west, [llength $east] east"
 
 # Constrain the edges
+set height [expr {double([[$block getDieArea] dy]) / $dbu}]
 set centre [expr {$width / 2}]
 set window [format "top:%.3f-%.3f" [expr {$centre - 1.5}] [expr {$centre + 1.5}]]
 set_io_pin_constraint -pin_names $middle -region $window
-set_io_pin_constraint -pin_names $north -region top:*
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
+set_io_pin_constraint -pin_names $config -region [format "top:1.0-%.3f" [expr {$width * 0.22}]]
+set_io_pin_constraint -pin_names $operand -region [format "top:%.3f-%.3f" [expr {$width * 0.24}] [expr {$width * 0.74}]]
+set_io_pin_constraint -pin_names $result -region [format "top:%.3f-%.3f" [expr {$width * 0.76}] [expr {$width - 1.0}]]
+set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" [expr {$height * 0.45}] [expr {$height - 1.0}]]
+set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" [expr {$height * 0.45}] [expr {$height - 1.0}]]

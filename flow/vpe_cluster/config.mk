@@ -64,6 +64,12 @@ export MACRO_ROWS_HALO_Y = 1
 # Power grid
 export PDN_TCL = $(CLUSTER_SCRIPTS)/cluster_pdn.tcl
 
+# Repair margins
+# Slew and capacitance are repaired to 80% of their limits at every stage, because the wires of a
+# routed top are longer than the estimates (305 slew misses at sign-off, run cluster-signoff-2).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Placement
 # The top's cells fill about a sixth of the free area, so a local density of 60% keeps them near their
 # pins and leaves room for the hold buffers at the SRAM inputs.
@@ -79,12 +85,15 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Clock tree
-# BUFx12 at LVT drives the tree, estimated on M5 as in the tile. The tree builder balances the tiles'
-# clock pins by the insertion delay of their timing views. The SRAMs come off the clock before the tree
-# and go onto their bank data registers' leaves after it. The tree's own repair is skipped, because the
+# BUFx4, BUFx8 and BUFx12 at LVT build the tree, estimated on M5 as in the tile. The tree builder
+# balances the tiles' clock pins by the insertion delay of their timing views. The SRAMs come off the
+# clock before the tree and go onto their bank data registers' leaves after it. Each RTL clock gate is
+# cloned per group of CLOCK_GATE_GROUP registers and placed at the group's centroid, as in the tile. The tree's own repair is skipped, because the
 # port budgets have to follow the built tree first (see cluster_cts.tcl).
 export LAYER_PARASITICS_FILE = $(CLUSTER_SCRIPTS)/tile_wire_rc.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CLOCK_GATE_GROUP = 32
+export CLOCK_GATE_MASTER = ICGx2_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(CLUSTER_SCRIPTS)/cluster_cts_sram.tcl
 export POST_CTS_TCL = $(CLUSTER_SCRIPTS)/cluster_cts.tcl

@@ -44,11 +44,12 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(TILE_SCRIPTS)/tile_wire_rc.tcl
 
 # Floorplan
-# The outline follows the synthesized area with scan flops, and the lockup latches and port buffers are
-# counted exactly. Cells grew 8 to 24% from there to routing on this kit, and TILE_AREA_GROWTH takes 12%:
-# about 5% of hold buffers on the shift paths, 2% of clock tree and the rest for timing repair and taps.
+# The outline follows the routed cell area with taps, 6,467 um2 at RTL freeze (run tile-route-2), at 62%
+# utilization, which gives a die of 94.176 x 112.860 um. Before a routed tile existed, the synthesized
+# area with scan flops, lockup latches and port buffers was grown by TILE_AREA_GROWTH instead.
 export TILE_UTILIZATION = 62
 export TILE_ASPECT = 1.2
+export TILE_ROUTED_AREA = 6467
 export TILE_AREA_GROWTH = 1.12
 export TILE_MARGIN = 0.54
 export PRE_FLOORPLAN_TCL = $(TILE_SCRIPTS)/tile_outline.tcl
@@ -79,3 +80,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_SCRIPTS)/tile_scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_SCRIPTS)/tile_place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/connect_supplies.tcl
 export POST_RESIZE_TCL = $(TILE_SCRIPTS)/connect_supplies.tcl
+
+# Clock tree and routing
+# Their settings stand apart, so that a change to them leaves the placement's stamps as they are.
+include $(TILE_ROOT)/flow/vpe_tile/route.mk

@@ -1,15 +1,24 @@
 # PE tile clock tree and routing settings
 
 # Clock tree
-# BUFx12 at SLVT drives the tree, estimated on M5 by the wire parasitics file. At RVT the slow corner's
-# insertion delay reached 376 ps, and its 5% derates cost the input ports more than their budget leaves
-# (runs tile-cts-3 to tile-cts-5). The tree's own timing repair is skipped, because the port budgets have
-# to follow the built tree first (see tile_cts.tcl).
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
-export PRE_CTS_TCL = $(TILE_SCRIPTS)/tile_clock_gates.tcl
+# Each RTL clock gate is cloned per group of CLOCK_GATE_GROUP sinks and placed at the group's centroid
+# before the tree (clock_gates.tcl), so every gated branch stays local and the free registers need
+# no delay padding to match it. The tree takes BUFx4, BUFx8 and BUFx12 at SLVT, estimated on M5 by the
+# wire parasitics file. Its own timing repair is skipped, because the port budgets have to follow the
+# built tree first (see tile_cts.tcl).
+export CLOCK_GATE_GROUP = 32
+export CLOCK_GATE_MASTER = ICGx2_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export PRE_CTS_TCL = $(TILE_SCRIPTS)/clock_gates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_SCRIPTS)/tile_cts.tcl
 export TILE_ROUTE_SDC = $(TILE_ROOT)/constraints/vpe_tile.sdc
+
+# Repair margins
+# Slew and capacitance are repaired to 80% of their limits from the tree on, because routed wires are
+# longer than the estimates.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Hold margin
 # Hold is repaired to 5 ps over the SDC's 8 ps of uncertainty at both corners, because on this kit a
