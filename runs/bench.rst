@@ -38,8 +38,9 @@ One run scales ``clk`` by 1.7, so that the APB handshake is seen to hold an acce
    "seed 2, bench of 20bfe8d", 30, 20
    "seed 1, bench of a7a7a1f", 29, 19
 
-Two survivors of seed 1 remain.
-An inverted clock on one drain buffer entry's clock gate changes nothing in zero-delay simulation, because the merge never reads an entry in the cycle it is written.
+Two survivors of seed 1 remained on that bench.
+An inverted clock on one drain buffer entry's clock gate changed nothing in zero-delay simulation, because the merge never reads an entry in the cycle it is written.
+It is now caught, see `Clock gate on the falling edge`_.
 A fixed-priority read arbiter in PE 6 changes only the order of SRAM reads between contexts, which the interface leaves free, and the issue rate stayed at 1000 per 1000 cycles.
 
 Tile survivors
@@ -82,6 +83,70 @@ At the tile, survivors 13, 26 and 94 are caught by ``test=errors``, ``test=error
 At the top the two survivors recorded above remain, and coverage stays at 703 of 703 lines and 307 of 307 branches.
 The twelve runs grew from 410,514 to 419,552 cycles, most of it in ``test=ops`` (81,518 to 85,229) and ``test=errors`` (47,908 to 52,772), and took 26.3 s of simulation in ``make bench`` on a machine shared with flow runs.
 Gate-level simulation and the other sign-off checks were not run for this change.
+
+Clock gate on the falling edge
+------------------------------
+
+Sign-off's draw with seed 1 on the bench of commit e4a2d60 caught 29 of 30 and 18 of 20, and left three survivors::
+
+    note: survivor 14 (all): rtl/vpe_clock_gate.v:9: u_pe0.queue[0].a_queue.entry[0].gate.clk inverted at pin CLK of u_drain_merge.pe_buffer[4].slot[1].u_gate.gate
+    note: survivor 90 (control): rtl/vpe_context_table.v:105: u_pe3.table_unit.slot[5].target stuck at 1 in 'target & last_pe', in the logic of u_pe3.table_unit.slot[5].last_error
+    note: survivor 101 (control): rtl/vpe_round_robin.v:45: '|request' inverted as the condition of 'after_last <= after_grant;', in the logic of u_pe6.read_port.arbiter.after_last
+
+Survivor 14 inverts the clock pin of the gate in front of entry 1 of PE 4's drain buffer.
+The entry then loads at the falling edge of ``clk`` instead of the next rising edge.
+It loads the same values, because the tile's result registers change only at rising edges, and the merge never reads an entry in the cycle in which it is written.
+Nothing changes at the ports in zero-delay simulation.
+
+The first answer was an assertion bound into every ``ICGx1_ASAP7_75t_R`` instance, which failed the run when a gated clock rose anywhere but at a rising edge of ``clk``.
+It failed 9 of the 12 runs on the mutant, but sign-off's design check refuses a bench that reaches inside the design::
+
+    fail bench/inside: 1 places where the bench reaches inside the design: tb/vpe_tb.sv:99 bind ICGx1_ASAP7_75t_R
+
+The bench's own cell models could not hold it either, because sign-off simulates kit cells from its own models, so the check would run in ``make bench`` alone.
+
+The bench now tests the clock gates from the ports.
+In every run but ``test=workload`` it raises ``scan_en`` in a quarter of the cycles, a quarter period after a rising edge of ``clk``, and lowers it a quarter period after the falling edge.
+A correct gate takes its test enable at the rising edge, so the pulse changes nothing, and every run keeps its cycle count.
+A gate clocked from the falling edge latches the pulse and opens, and its registers load whatever they are fed at that moment.
+On the mutant, entry 1 of PE 4 takes the tile's newer result while it still holds an older one, and the drain check reports the wrong result.
+A pulse is sent only when ``pclk`` is high at the rising edge of ``clk``, so no rising ``pclk`` edge falls inside it and no ``pclk`` flop of a scan-inserted netlist shifts.
+Note that *Sonorant-VPE interface* gives ``scan_en`` as 0 in functional mode, so these pulses test the clock gates and not the interface.
+The workload run keeps ``scan_en`` low, because its activity gives the power figure.
+
+With the mutation written into a copy of the RTL by hand (the gate of ``pe_buffer[4].slot[1]`` in ``vpe_drain_merge`` fed from ``~clk``), the bench of e4a2d60 passes all twelve runs.
+The new bench fails eight of them.
+``test=workload`` sends no pulses, PE 4 forwards its results in ``test=forward``, and ``test=ops`` and ``test=sat32`` pass as well::
+
+    ERROR [17893] drain pe 4 context 0: got ff0102fa03067fff76ff02067f02fd7f, expected pe 4 context 0 (epoch 8) result 1: ff0102370006ff4ffafcfdfa5b7f3500 (token 6 with region row 20 explains it)
+    bench test=stalls              1.23 s  BENCH FAIL
+
+On the real RTL all twelve runs pass in ``make bench`` with the same cycle counts as before, 419,552 in all.
+Sign-off's mutant runs on seed 1 then caught survivor 14 in ``test=reconfig``.
+
+.. csv-table::
+   :header: Bench, "All, 26 of 30 needed", "Control, 14 of 20 needed", Survivors, Bench CPU time
+
+   e4a2d60, 29, 18, "14, 90, 101", 26.6 s
+   e4a2d60 with the ``scan_en`` pulses, 30, 18, "90, 101", 32.6 s
+
+Both rows come from ``signoff run signoff/vpe_cluster.toml --only bench,mutants -j 4``, which needs no ``-D`` entry for these checks.
+The CPU time is the sum over the twelve runs of sign-off's bench check, and the second run shared the machine with a heavier load of flow runs.
+Run one after the other on the same machine from the ``make bench`` build, the two benches took 27.7 s and 28.1 s of CPU time, the mean of two passes.
+A first version that pulsed in every cycle with ``pclk`` high also caught survivor 14, with 30 of 30 and 19 of 20, and its rate was cut to a quarter to keep the runs short.
+
+Survivor 101 stays.
+It loads the last-reader register of PE 6's read arbiter only in cycles without a request, where it clears, so the arbiter serves waiting contexts in fixed priority.
+*Sonorant-VPE interface*, section Issue, states that when several contexts of a PE wait to read in one cycle, the order in which their reads reach the port is free.
+It is the same case as the tile's survivor 95 above.
+
+Survivor 90 is not answered by a test.
+In PE 3 ``last_pe`` is loaded from ``cfg_sel`` while ``rst_n`` is low, and the top raises ``cfg_sel`` during reset at PE 7 alone (*Sonorant-VPE interface*, section Tile port timing), so ``last_error`` of PE 3 is 0 with or without the mutation.
+Sign-off's proof of this did not finish in either run of the table, while in the run that pulsed every cycle it finished in 41 s and the mutant was replaced as proved equivalent.
+Its verdict therefore depends on how fast the proof runs.
+This reading of the RTL was not checked by a simulation of its own.
+
+Gate-level simulation, coverage, the tile's sign-off and ``make ci-function`` were not run for this change, so the pulses have not been run on a netlist.
 
 Coverage
 --------

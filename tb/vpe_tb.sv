@@ -311,6 +311,29 @@ module vpe_tb;
     end
   end
 
+  // Pulse scan_en across falling edges of clk
+  // A correct clock gate ignores a test-enable pulse that ends before the rising edge, but a gate clocked from
+  // the falling edge opens on it, which zero-delay simulation shows in no other way. Pulses start only with
+  // pclk high, so that no pclk flop of a scan-inserted netlist sees one, and the workload run has none,
+  // because its activity gives the power figure.
+  initial begin
+    vpe_random pulses;
+    wait (started);
+    pulses = new(seed + 2000);
+    if (test_name != "workload") begin
+      forever begin
+        @(posedge clk);
+        if (pclk === 1'b1 && pulses.chance(25)) begin
+          #(clk_period_ns / 4.0);
+          scan_en = 1'b1;
+          @(negedge clk);
+          #(clk_period_ns / 4.0);
+          scan_en = 1'b0;
+        end
+      end
+    end
+  end
+
   // Stop a run that hangs
   initial begin
     wait (started);

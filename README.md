@@ -83,4 +83,4 @@ These are the misses and the work still to come, each with the record that gives
 - The top's tree has 230 ps of skew at the slow corner, from gated branches that the tree builder balances only coarsely (runs/cluster_route.rst); the ECO's hold repair covers it with buffers rather than removing it.
 - `make signoff` has not been run end to end from a clean checkout; this pass ran the top's sign-off and flat timing on the results of earlier stages. The top's DRC ran on the 317 of 1,584 windows that the command sampled.
 - Vt recovery has not been run, so both levels hold their flow's Vt mix, which already meets the specification's shares.
-- Three mutants survive: one changes the order of reads between contexts, which the interface leaves free, one changes PE 6's read arbiter in the same way, and one inverts a clock gate's clock in a way that zero-delay simulation cannot see (runs/bench.rst).
+- Two mutants survive: one changes the order of reads between contexts, which the interface leaves free, and one changes PE 6's read arbiter in the same way. The clock-gate mutant that zero-delay simulation could not see is now caught by test-enable pulses between the clock's edges (runs/bench.rst).
