@@ -66,13 +66,13 @@ Test names are runs of the cluster testbench.
    * - DR-11
      - The drain buffers, feeder data registers and activation skids alone held more flops than the whole top was estimated at.
      - minor
-     - The top's flops are counted unit by unit, and the hold buffers at the SRAM inputs are counted with the clock tree.
-     - run cluster-synth-1 (32,029 cells; over the ceiling, open)
+     - The top's flops are counted unit by unit, and the hold buffers at the SRAM inputs are counted with the clock tree. The planned size of the top's own logic is corrected to about 32,000 cells, and that of the tile to about 34,000 at ``CONTEXTS`` = 6.
+     - run cluster-synth-1 (32,029 cells), tile-synth-2 (33,938 cells); the sign-off size check passes at both levels (tile-signoff-1, cluster-signoff-2)
    * - DR-12
      - An outline sized for 2% growth from synthesis to routing would route above 62%, because cells grow 8 to 24% on this kit.
      - minor
-     - The outline allows 12% growth from the synthesized cells and is 96.336 x 115.560 um at ``CONTEXTS`` 6 (run tile-place-4). It is derived again from the first routed tile.
-     - routed tile of run tile-route-2: 59.3% with taps, 6,426 um2 of cells, 6.8% over the synthesized cells with scan
+     - The outline allowed 12% growth from the synthesized cells (96.336 x 115.560 um, run tile-place-4). It now follows the routed cell area with taps of tile-route-2 (6,467 um2) at 62%, 94.176 x 112.860 um.
+     - routed tile of run tile-route-2: 59.3% with taps, 6,426 um2 of cells; tile-route-3 at the new outline
    * - DR-13
      - A forwarding context that was disabled and enabled again got four fresh credits while its old tokens still filled the destination queue, so the queue could overflow.
      - serious
@@ -98,5 +98,21 @@ Test names are runs of the cluster testbench.
      - serious
      - Each reset sets a flag that holds until the other domain echoes it, both ends of the handshake stay clear meanwhile, and each reset is held for at least 4 cycles of its clock.
      - ``test=core_reset``
+
+   * - DR-18
+     - At the input ports the 5% derates on the tile's clock insertion delay, counted at both the reference register and the capturing one, took most of the 150 ps capture budget, so setup (-9.07 ps from ``rd_req_ready``) and hold (-15.96 ps at FF from ``cfg_sel``) could not both be met (tile-signoff-1).
+     - serious
+     - Chain and operand inputs, which come from a register across a channel, get 300 ps of capture. Every input arrives at least 20 ps after the tile's mean clock arrival and every output holds at least 20 ps after it, so each level is hold-safe on its own. The tile's tree is shallower (DR-20).
+     - tile-route-3 and its sign-off run
+   * - DR-19
+     - The top was routed against the tile's global-route LEF, whose obstructions began 0.517 um above the tile's lower edge, where the routed tile has metal from 0.373 um, and LVS found five shorts (cluster-signoff-2).
+     - serious
+     - The tile's LEF obstructs M1 to M6 over the whole outline, so it is the same at every stage once the pins are placed, and make checks that the globally routed and routed views' LEFs are equal.
+     - ``make tile-views-check``; the top's next sign-off run (LVS, macros)
+   * - DR-20
+     - One clock gate per queue entry clocked flops across all sixteen lanes, so each gate needed a subtree across the tile, the free registers were padded to match, and the tree took 1,578 buffers and 2,980 hold buffers.
+     - minor
+     - Each gate is cloned per group of about 32 registers at the group's centroid before the tree, at both levels.
+     - tile-cts-6: 106 hold buffers, skew 25.8 ps at SS by the clock report
 
 While a row's test or run fails, it is listed as a miss in ``tb/pending`` or ``signoff/pending``.

@@ -196,3 +196,56 @@ The project's own checks read the routed database (``make utilization``, ``make 
 The routed tile sits at 59.3% of its core with taps, under the specification's 62% (DR-12), because the faster tree needed fewer hold buffers than the outline allowed for.
 The arrivals are each register's midpoint between its early and late arrival, with the BUFx2 driver on ``clk`` that sign-off uses.
 The tile's sign-off run is recorded in *Sign-off runs*.
+
+Outline at the goal and cloned clock gates (tile-place-6, tile-cts-6, tile-route-3)
+-----------------------------------------------------------------------------------
+
+The specification's outline goal for the tile is 10,650 um2.
+The outline now follows the routed cell area with taps of tile-route-2 (6,467 um2) at 62%, which gives a die of 94.176 x 112.860 um (10,628.7 um2), against 96.336 x 115.560 um before.
+The runs were made from the working copy that was committed as fad1303, with the new port budgets (*Sonorant-VPE specification*, section Timing budgets) and the pins grouped by interface.
+
+The tree of tile-cts-5 gave each of the 55 queue-entry and address-generator gates a subtree of its own across the tile, because an entry's 128 or 132 flops spread over the sixteen lanes.
+The register tree was padded with delay to match those subtrees, and the 5% derates on the resulting 180 to 242 ps of insertion cost the input ports their setup and hold margin.
+Each gate is now cloned before the tree, one clone per group of about 32 registers split across the wider side of their box, and every clone is placed at its group's centroid (``flow/scripts/clock_gates.tcl``).
+The 55 gates became 206, and each clone's branch spans about 20 x 30 um::
+
+    clock_gates: 55 gates now ICGx2_ASAP7_75t_SL, 151 clones added
+    [INFO CTS-0011]  Clock net "clk" for macros has 206 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 2308 sinks.
+
+The tree is built from BUFx4, BUFx8 and BUFx12 at SLVT, and the tree builder chose BUFx8 for all but 24 of its buffers.
+Two other builds on the same placement gave no better tree, one with ``-balance_levels`` (51.0 ps of skew by the tree builder's report) and one with sink clusters of up to 30 within 40 um (49.2 ps).
+The project's clock report reads the tree after repair (``make clock-report`` on 4_cts.odb, wires estimated from placement, arrivals with sign-off's BUFx2 on ``clk``)::
+
+    clock_report: clk slow arrival min 217.12 mean 229.79 max 242.94 ps
+    clock_report: clk slow skew 25.82 ps, at most 58.80 ps (5.0% of the period), met
+    clock_report: clk fast arrival min 129.96 mean 136.15 max 143.31 ps
+    clock_report: clk fast skew 13.35 ps, at most 58.80 ps (5.0% of the period), met
+
+================================= ================== ==================
+Figure                            tile-cts-5         tile-cts-6
+================================= ================== ==================
+Clock gates                       55                 206 (151 clones)
+Clock buffers                     1,578 BUFx12       1,411 BUFx8, 24 BUFx12
+Dummy loads                       575                353
+Tree area (um2)                   403                379, clones included
+Insertion, slow (ps, flow)        180 to 242         159 to 210
+Skew, slow (ps, flow)             62.1               51.2
+Skew, fast (ps, flow)             43.0               29.1
+Skew, slow (ps, clock report)     not read           25.8
+Hold buffers after the tree       2,980              106
+Setup WNS after repair (ps)       -1.00              -5.18
+Hold WNS after repair (ps)        -5.66              +4.82
+Cell area (um2, without taps)     6,467 with taps    6,395
+================================= ================== ==================
+
+The flow's skew is the tree builder's report, which takes the late arrival of the latest register and the early arrival of the earliest, so it holds the derates too; the clock report takes each register's midpoint.
+The insertion is lower by about 25 ps and the skew at the slow corner by about a fifth, while the hold buffers fell from 2,980 to 106, because the shift paths between neighbouring flops now share most of their clock path.
+The insertion is still five buffer levels deep, so it is not yet well under that of tile-cts-5.
+
+Setup after the tree misses by 5.18 ps on 11 endpoints, all registers behind input ports (``stream_valid``, ``drain_credit``, ``credit_valid``, ``response_valid``, ``act_in_ready``).
+Global route (tile-grt-6 in the logs) needed 9 of its 30 extra iterations and ended without overflow, with 7 boxes of overflow on the cloned gates' clock nets at iteration 5, and its repair left setup at -5.74 ps on three endpoints (``drain_credit``, from ``drn_crd_in`` with the 150 ps capture budget) and inserted 73 hold buffers::
+
+    [INFO GRT-0096] Final congestion report:
+    Total          1303259        415029           31.85%             0 /  0 /  0
+    [INFO FLW-0009] Clock clk slack -5.740

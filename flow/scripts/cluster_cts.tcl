@@ -79,6 +79,136 @@ foreach name $::cluster_sram_clocks {
   puts [format "cluster_cts: %s clocked from %s, %.1f um from its nearest register" $name [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
+# Build the tiles' trunk
+# A buffer at each split of the tiles' clock pins, placed at the centroid of the pins below it, gives
+# every tile the same path length from the port. Long wires get repeaters.
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set port_net [[$block findBTerm clk] getNet]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[$port_box yMax] + [ord::microns_to_dbu 2.0]}]
+
+# Put a buffer between a net and some of its loads
+proc cluster_buffer {master net iterms name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+proc cluster_trunk {net sinks label} {
+  set count [llength $sinks]
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / $count}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / $count}]
+  set output [cluster_buffer $::trunk_master $net [lmap sink $sinks {lindex $sink 2}] "clk_tile_trunk_$label" $x $y]
+  if {$count == 1} {
+    return
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {$count / 2}]
+  cluster_trunk $output [lrange $sorted 0 [expr {$half - 1}]] "${label}0"
+  cluster_trunk $output [lrange $sorted $half end] "${label}1"
+}
+
+set ::trunk_master $trunk_master
+set tile_sinks {}
+foreach name $::cluster_tile_clocks {
+  set iterm [[$block findInst $name] findITerm clk]
+  lassign [$iterm getAvgXY] found x y
+  lappend tile_sinks [list $x $y $iterm]
+}
+set trunk_root [cluster_buffer $trunk_master $port_net {} clk_tile_trunk_root $port_x $port_y]
+cluster_trunk $trunk_root $tile_sinks t
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 60
+detailed_placement
+puts "cluster_cts: trunk of [llength $tile_sinks] tile clock pins built"
+
+# Read the clock arrivals
+# Each arrival is the late one at the slow corner. A tile's registers see its pin's arrival plus the
+# slow view's latest clock tree path.
+proc cluster_library_insertion {path} {
+  set text [read [open $path]]
+  if {![regexp {timing_type : max_clock_tree_path;.*?values\("([0-9.]+)"} $text -> value]} {
+    utl::error FLW 922 "cluster_cts: no max_clock_tree_path in $path"
+  }
+  return $value
+}
+proc cluster_arrivals {} {
+  set block [ord::get_db_block]
+  set register_sum 0.0
+  set registers 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFF|DLL)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [string match "*pclk*" [$net getName]]} continue
+    set register_sum [expr {$register_sum + [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]}]
+    incr registers
+  }
+  set tile_sum 0.0
+  foreach name $::cluster_tile_clocks {
+    set tile_sum [expr {$tile_sum + [get_property [get_pins "$name/clk"] arrival_max_rise]}]
+  }
+  return [list [expr {$register_sum / $registers}] [expr {$tile_sum / [llength $::cluster_tile_clocks]}]]
+}
+set tile_insertion [cluster_library_insertion $::env(TILE_SLOW_LIB)]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign [cluster_arrivals] register_arrival tile_arrival
+puts [format "cluster_cts: top registers at %.1f ps, tile pins at %.1f ps plus %.1f ps inside the tile" \
+  $register_arrival $tile_arrival $tile_insertion]
+
+# Align the tiles' registers with the top's
+# A delay buffer goes in at the root of whichever tree is early, until the two differ by less than half
+# of the last buffer's delay.
+set register_root $port_net
+set tile_root [[$block findInst clk_tile_trunk_root] findITerm A]
+set buffer_delay 15.0
+set delays 0
+set gap [expr {$tile_arrival + $tile_insertion - $register_arrival}]
+while {abs($gap) > $buffer_delay / 2 && $delays < 24} {
+  set y [expr {$port_y + [ord::microns_to_dbu [expr {1.0 + $delays}]]}]
+  if {$gap > 0} {
+    set loads [lmap iterm [$register_root getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "clk_tile_trunk_root"} continue
+      set iterm
+    }]
+    set register_root [cluster_buffer $delay_master $register_root $loads "clk_align_$delays" $port_x $y]
+  } else {
+    set net [$tile_root getNet]
+    cluster_buffer $delay_master $net [list $tile_root] "clk_align_$delays" $port_x $y
+  }
+  estimate_parasitics -placement
+  lassign [cluster_arrivals] register_arrival tile_arrival
+  set new_gap [expr {$tile_arrival + $tile_insertion - $register_arrival}]
+  set buffer_delay [expr {max(5.0, abs($new_gap - $gap))}]
+  puts [format "cluster_cts: delay buffer %d at the %s root, gap %.1f ps" $delays [expr {$gap > 0 ? "register" : "tile"}] $new_gap]
+  set gap $new_gap
+  incr delays
+}
+detailed_placement
+puts [format "cluster_cts: %d delay buffers, top registers at %.1f ps, tile registers at %.1f ps" \
+  $delays $register_arrival [expr {$tile_arrival + $tile_insertion}]]
+
+# Stop here to judge the tree alone
+if {[info exists ::env(CLUSTER_CTS_TREE_ONLY)] && $::env(CLUSTER_CTS_TREE_ONLY) eq "1"} {
+  global_connect
+  return
+}
+
 # Count the port budgets from the built tree
 set ::clock_tree_built 1
 source $::env(CLUSTER_ROUTE_SDC)

@@ -70,6 +70,10 @@ export PDN_TCL = $(CLUSTER_SCRIPTS)/cluster_pdn.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# Reports
+# The stock metrics reports take minutes a stage at this size, and the project reads timing itself.
+export SKIP_REPORT_METRICS = 1
+
 # Placement
 # The top's cells fill about a sixth of the free area, so a local density of 60% keeps them near their
 # pins and leaves room for the hold buffers at the SRAM inputs.
@@ -85,13 +89,18 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Clock tree
-# BUFx4, BUFx8 and BUFx12 at LVT build the tree, estimated on M5 as in the tile. The tree builder
-# balances the tiles' clock pins by the insertion delay of their timing views. The SRAMs come off the
-# clock before the tree and go onto their bank data registers' leaves after it. Each RTL clock gate is
-# cloned per group of CLOCK_GATE_GROUP registers and placed at the group's centroid, as in the tile. The tree's own repair is skipped, because the
+# BUFx4, BUFx8 and BUFx12 at LVT build the tree, estimated on M5 as in the tile. Each RTL clock gate is
+# cloned per group of CLOCK_GATE_GROUP registers and placed at the group's centroid, as in the tile. The
+# tree builder takes the clones as macro sinks, which it clusters four at a time by default; sixteen
+# within 40 um cut the gated branches' depth and the skew (runs cluster-cts-3 and cluster-cts-5). The
+# SRAMs come off the clock before the tree and go onto their bank data registers' leaves after it, and
+# the tiles get a trunk of their own, aligned to the top's registers by their views' insertion delay
+# (see cluster_cts.tcl). The tree's own repair is skipped, because the
 # port budgets have to follow the built tree first (see cluster_cts.tcl).
 export LAYER_PARASITICS_FILE = $(CLUSTER_SCRIPTS)/tile_wire_rc.tcl
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -macro_clustering_size 16 -macro_clustering_max_diameter 40
 export CLOCK_GATE_GROUP = 32
 export CLOCK_GATE_MASTER = ICGx2_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
