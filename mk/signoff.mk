@@ -2,7 +2,8 @@
 
 SIGNOFF_TILE_OUT = build/signoff/vpe_tile
 SIGNOFF_CLUSTER_OUT = build/signoff/vpe_cluster
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 12
+SIGNOFF_TILE_JOBS ?= 4
 SIGNOFF_TILE_ODB = $(TILE_ROUTE_RESULTS)/6_final.odb
 SIGNOFF_CLUSTER_ODB = $(CLUSTER_RESULTS)/6_final.odb
 
@@ -13,12 +14,12 @@ SIGNOFF_CLUSTER_ODB = $(CLUSTER_RESULTS)/6_final.odb
 # OPEN verdict, which exits 0, fails the target too.
 signoff-tile: tile-route tile-route-abstract
 	@mkdir -p build
-	set -o pipefail; signoff run signoff/vpe_tile.toml -j $(SIGNOFF_JOBS) | tee build/signoff_tile.log
+	set -o pipefail; signoff run signoff/vpe_tile.toml --record -j $(SIGNOFF_TILE_JOBS) | tee build/signoff_tile.log
 	@grep -q '^SIGNOFF PASS' build/signoff_tile.log
 
 signoff-cluster: cluster-route
 	@mkdir -p build
-	set -o pipefail; signoff run signoff/vpe_cluster.toml -j $(SIGNOFF_JOBS) | tee build/signoff_cluster.log
+	set -o pipefail; signoff run signoff/vpe_cluster.toml --record -j $(SIGNOFF_JOBS) | tee build/signoff_cluster.log
 	@grep -q '^SIGNOFF PASS' build/signoff_cluster.log
 
 # Time the whole hierarchy flat
@@ -63,10 +64,18 @@ signoff-checks:
 
 # Rebuild both levels from a clean checkout, sign them off and run the own checks
 # A miss in one step does not stop the next, so one run shows every open item.
+# The tile's sign-off runs beside the top's flow, and each step's start and end go to build/signoff_times.log.
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	@mkdir -p build; : > build/signoff_times.log; status=0; \
+	stamp() { echo "$$(date -u '+%F %T') $$1" | tee -a build/signoff_times.log; }; \
+	stamp "start"; \
+	$(MAKE) --no-print-directory tile-route-abstract || status=1; \
+	stamp "tile routed, views written"; \
+	$(MAKE) --no-print-directory -j2 signoff-tile cluster-route || status=1; \
+	stamp "tile signed off, top routed"; \
 	$(MAKE) --no-print-directory signoff-cluster || status=1; \
+	stamp "top signed off"; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	stamp "own checks done"; \
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see the lines above"; exit 1; fi; \
 	echo "signoff: both levels and the own checks passed"

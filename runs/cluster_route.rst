@@ -191,3 +191,66 @@ The figures of the ECO's repair, as the script printed them in cluster-eco-2 and
     cells new or moved:   1,894 (99 clock buffers, 8 lockup latches, repair buffers)
 
 Setup after the moves read 0.00 ps, which is a latch's borrowed time at the lockup latches' inputs; the routed figures will come from the flow's final report and sign-off.
+
+Second pass at the outline goal (cluster-place-6 to cluster-grt-2)
+-------------------------------------------------------------------
+
+The top was synthesized again (cluster-synth-2, 1.6 minutes) and placed against the views of the placed tile at its new outline of 94.176 x 112.860 um, which sets the die to 425.744 x 348.952 um (148,564 um2, under the specification's goal of 148,800 um2).
+The runs were made from the working copy between commits fad1303 and 4ebf26c, and the tree and route runs read the views of the tile's global route (tile-route-3).
+Placement met setup with a WNS of +62.4 ps at the slow corner, with 491 of the 1,104 SRAM inputs under hold by up to 7.0 ps before the tree (cluster-place-6)::
+
+    cluster_place_report: setup WNS 62.4 ps and TNS 0.0 ps at the slow corner, hold WNS -7.0 ps at the fast corner
+    cluster_place_report: 491 of 1104 SRAM inputs miss hold, worst -7.0 ps, about 491 hold buffers
+
+The placement picture coloured by unit (``runs/vpe_cluster_units.png``, ``make unit-pictures``) shows the drain merge spread along the whole SRAM row, the feeders between the SRAMs of each column and the chain stages in the channels.
+
+Clock tree
+~~~~~~~~~~
+
+Four trees were built on this placement, each judged before repair (``CLUSTER_CTS_TREE_ONLY=1``).
+Every one clones the 93 clock gates of the top's RTL into 372 gates of about 32 registers each (``flow/scripts/clock_gates.tcl``).
+The arrivals are the project's clock report on the tree stage's database, at the slow corner, with wires estimated from placement.
+
+============== ====================================================== ============ ============ ============
+Run            Tree                                                   Arrival (ps) Skew (ps)    Tiles
+============== ====================================================== ============ ============ ============
+cluster-cts-2  stock tree, tiles on the macro tree                    497 to 733   236.0 (flow) by insertion
+cluster-cts-3  tiles on a trunk of their own, aligned by delay        482 to 725   243.1        590.8 / 583.1
+cluster-cts-4  as cluster-cts-3, clones of ICGx4 with no subtree      521 to 827   306.4        590.8 / 580.9
+cluster-cts-5  as cluster-cts-3, clones clustered 16 within 40 um     484 to 674   190.4        590.8 / 583.1
+============== ====================================================== ============ ============ ============
+
+The last column gives the tiles' registers (pin arrival plus the view's 200.2 ps) against the mean of the top's, both late arrivals.
+A trace of cluster-cts-3 shows the cause of the insertion: the tree builder put the 372 gate clones on its macro tree, clustered four at a time, with a subtree of two levels below each, and balanced the register tree to that with eight delay buffers of 25 ps at its root::
+
+    delaybuf_67_clk/Y (BUFx8_ASAP7_75t_L) ... delaybuf_74_clk/Y     8 x 25 ps
+    clkbuf_0_clk_regs/Y ... clkbuf_leaf_6_clk_regs/Y                7 levels, 225 ps
+
+The tiles' trunk (``cluster_cts.tcl``) brings the clock from the south pin up the middle channel and out to the eight tile pins in 419 ps, with every tile on the same path length, so the tiles' registers land within 10 ps of the top's mean.
+Clustering the clones 16 at a time shortens the gated branches and cut the skew by a fifth (cluster-cts-5), which is the setting now in ``flow/vpe_cluster/config.mk``.
+The skew is still more than three times the 58.8 ps that sign-off allows at port registers, and the aim of 50 ps over the top's and the tiles' registers together is not met.
+The tree that remains to be built is one in which the gated branches are balanced against the free ones, either by placing the clones' CLK pins at the depth of the free leaves or by a hand-built tree below the tiles' trunk, and it is the next step for the top.
+
+Global route and congestion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global route of the tree of cluster-cts-5 (cluster-grt-1) ran its pin access in 11 minutes and was stopped at its sixth extra iteration.
+Its report after five iterations (``runs/vpe_cluster_congestion.png``, ``make congestion-map``) holds 10,207 overflowed edges, 10,000 of them horizontal, and 9,532 of those are edges of no capacity inside PE 0::
+
+    9532 	comment: capacity:0 usage:1 overflow:1
+     571 net:pe_res_data\
+     519 net:chain_data\
+
+The nets behind them join chain stage 0 in the west channel to chain stage 1 in the channel between PE 0 and PE 1, at the height of PE 0's chain pins, for example::
+
+    net12034 SIGNAL: place12043(BUFx3_ASAP7_75t_R):A@105,66 place12044(BUFx3_ASAP7_75t_R):Y@7,66
+
+The stream's hop from stage to stage spans a tile's width, and no layer gives it a horizontal track over a tile: the tile obstructs M1 to M6 and M7 is vertical.
+The channels above and below the tile row are 9.8 um tall and already carry the tiles' operand, result and configuration ports, so the router ran the hop straight through the tile.
+The other hops (stages 1 to 2 and 2 to 3, and the top row) show the same pattern more weakly, and the SRAM row's feeder gaps of columns 1 and 2 carry vertical overflow.
+
+A route with M6 free over the tiles would give each hop about 1,500 tracks between the tile's supply straps, which take 12% of that layer, while the tile itself used 2% of M6 (tile-route-3's global route).
+That was tried inside the top's database before global route, by removing the tile master's M6 obstruction (cluster-grt-2), and again in a global route of no extra iterations with the tile's M6 power pins removed as well (grt-probe-2).
+Each report was identical to the one without the change (11,412 edges of no capacity at the first route, and cluster-grt-1's report after five iterations), so the global router blocks a macro's area by other means than the master's obstructions in the database, and the edit shows nothing.
+A tile routed to M5 alone, with a LEF that leaves M6 open, therefore stays untried, and the tile keeps M6 until a top floorplanned with such a LEF shows the gain at global route.
+The other fixes named for this congestion, a region for each chain stage at its channel mouth so that the hop runs in the channel beside the SRAM row, and pin orders that follow the chain, are not built yet either.
