@@ -254,3 +254,14 @@ That was tried inside the top's database before global route, by removing the ti
 Each report was identical to the one without the change (11,412 edges of no capacity at the first route, and cluster-grt-1's report after five iterations), so the global router blocks a macro's area by other means than the master's obstructions in the database, and the edit shows nothing.
 A tile routed to M5 alone, with a LEF that leaves M6 open, therefore stays untried, and the tile keeps M6 until a top floorplanned with such a LEF shows the gain at global route.
 The other fixes named for this congestion, a region for each chain stage at its channel mouth so that the hop runs in the channel beside the SRAM row, and pin orders that follow the chain, are not built yet either.
+
+A fence for each chain stage at its channel's mouth was tried next (cluster-place-7, a working copy after commit b9d900c): eight exclusive regions 9.8 um wide, reaching from the middle of each tile row's channel to the middle of the SRAM row, with the stage's cells in each (823 to 1,112 cells, about 190 um2 in 900 um2 of rows).
+Global placement diverged after 910 iterations with every fence's overflow stuck near 1.39, because a fence one placement bin wide gives the placer no room to spread::
+
+         910 |   1.3861 |  8.794441e+05 |   +0.00% |  2.97e+08 |  (chain_stage_3)
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+The fences were taken out again.
+The hop is now to be kept at the channel's mouth from the tile's side: its chain pins, which the placer spreads over the upper 55% of the side edges (from 53 um up in tile-route-3), are to be packed into the top part of each side edge, so that the stages gather at the mouth without a fence.
+That changes the tile's pins and so waits for the tile's next build.
+

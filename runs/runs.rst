@@ -51,7 +51,20 @@ The record named in the last column gives the cause and the fix wherever a run d
    cluster-only-3, aad4d1d+, vpe_cluster, sign-off --only sdc, , , , , , , signoff.rst
    cluster-only-4, aad4d1d+, vpe_cluster, sign-off --only rtl, , , , , , , signoff.rst
    scan-sim-top-2, 8c2e6ac, vpe_cluster, scan shift (routed netlist), , , , , , , checks.rst
+   tile-place-6, fad1303, vpe_tile, placement (outline 94.176 x 112.860 um), +0.48, 0, , , , "6,010", tile_route.rst
+   tile-route-3, fad1303, vpe_tile, "clock tree, global route (detailed route running)", -5.74, -13.0, +4.82, 0, running, "6,395", tile_route.rst
+   cluster-synth-2, fad1303, vpe_cluster, synthesis, , , , , , , cluster_route.rst
+   cluster-place-6, fad1303+, vpe_cluster, placement (die 425.744 x 348.952 um), +62.4, 0, -7.0, , , , cluster_route.rst
+   cluster-cts-2, fad1303+, vpe_cluster, clock tree (tree only), , , , , , , cluster_route.rst
+   cluster-cts-3, fad1303+, vpe_cluster, clock tree (tree only), , , , , , , cluster_route.rst
+   cluster-cts-4, fad1303+, vpe_cluster, clock tree (tree only), , , , , , , cluster_route.rst
+   cluster-cts-5, fad1303+, vpe_cluster, clock tree (tree only), , , , , , , cluster_route.rst
+   cluster-grt-1, fad1303+, vpe_cluster, global route (stopped at extra iteration 6), , , , "10,207 edges", , , cluster_route.rst
+   cluster-grt-2, fad1303+, vpe_cluster, "global route, tile M6 obstruction removed (stopped)", , , , "10,207 edges", , , cluster_route.rst
+   grt-probe-2, fad1303+, vpe_cluster, "first global route, tile M6 obstruction and pins removed", , , , "20,000 edges (capped)", , , cluster_route.rst
+   cluster-place-7, b9d900c+, vpe_cluster, "placement with chain stage fences (GPL-0305)", , , , , , , cluster_route.rst
 
+Runs tile-place-6 and tile-route-3 give the flow's own figures (tile-route-3 after its global route), and the top's runs of this pass stopped at the tree or the global route, whose figures are in their record; a + after a commit marks a working copy after it.
 Run cluster-signoff-2 ran on a working copy after commit 210d387 (see its record), and its area is the top's own cells.
 Runs cluster-eco-2 and cluster-eco-4 give the slack that the ECO script printed after its repair, with wires extracted from cluster-route-1 and estimated from placement on changed nets (setup 0.00 ps is a latch's borrowed time), and the detailed router's count of markers where it was stopped; a + after a commit marks a working copy after it. Runs cluster-only-1 to cluster-only-4 re-ran single checks of the top on cluster-route-1 with their own output folders (crossings 9 of 9 and the sdc check that then needed a budget above 0; equiv 7 of 7; sdc 23 of 23; rtl 6 of 6). Run cluster-eco-1-dry ran the ECO script of cluster-eco-1 up to its list of new and moved cells (13,409 new BUFx2). Run flat-1 timed cluster-route-1 with the tile of tile-signoff-1 flat; its figures are the worst of both modes and corners.
 Run tile-route-2 is routed, and its figures are sign-off's own, from extracted parasitics: setup at the slow corner and hold at the fast one, with the DRC count of the kit's deck outside the classes that stock blocks break too. Run tile-route-1 was stopped in detailed routing, and its figures are from global routing with wires estimated from the route guides.

@@ -6,9 +6,11 @@ Each PE runs six hardware contexts that issue 16-lane INT8 dot products (reduced
 
 ![Routed cluster top](runs/vpe_cluster_routed.png)
 
-**Status: first full pass, not signed off.**
-Both levels are routed to GDS, and each has a full sign-off run on record (tile-signoff-1, cluster-signoff-2), with flat timing across the hierarchy (flat-1) and static IR drop at both levels.
-A scripted ECO on the routed top (`make cluster-eco`) mends the misses that the top's run found; rerouting only its changed nets did not converge, a fresh global route failed on a database written as DEF and read back, and the ECO now keeps its result in the database for the flow's own route stages (`make cluster-eco-grt`, `make cluster-eco-route`), whose global route ended with 143 edges over by one track (runs/cluster_route.rst). The top's figures below are those of cluster-route-1, before the ECO, and sign-off stays on that route until the ECO's is done.
+**Status: second pass under way, not signed off.**
+The specification's outline goals are in: the tile is rebuilt at 94.176 x 112.860 um (10,629 um2 against 10,650) and the top's die follows at 425.744 x 348.952 um (148,564 um2 against 148,800).
+The tile's clock gates are cloned per group of registers before the tree, which cut its hold buffers from 2,980 to 106 and its skew to 25.8 ps at the slow corner, and its port budgets are set per interface with paired minimum delays (runs/tile_route.rst).
+The tile of this pass (tile-route-3) is in detailed routing, and the top has been taken to its clock tree and a global route whose congestion map names the cause of its overflow (runs/cluster_route.rst).
+The last full sign-off runs on record are those of the first pass, at the earlier outline (tile-signoff-1, cluster-signoff-2), and both say FAIL.
 The RTL is frozen (see below).
 Neither level gives SIGNOFF PASS yet, and every miss is listed in `signoff/pending` with its figure.
 
@@ -26,8 +28,10 @@ Neither level gives SIGNOFF PASS yet, and every miss is listed in `signoff/pendi
 | Top static IR drop | 2.0% | 0.99% (6.93 mV) at the bumps | cluster-signoff-2, after commit 210d387 |
 | Tile cells, `CONTEXTS` = 6 | about 34,000 planned (setting 48,000, size check at 1.5 times) | 33,938 synthesized, 36,575 placed | tile-signoff-1, commit 64f27f9 |
 | Top's own cells at synthesis | about 32,000 planned (setting 28,000, size check at 1.5 times) | 32,029 | cluster-synth-1, commit eba0302 |
-| Tile outline | 62% routed, height 1.2 x width | 96.336 x 115.560 um, 59.3% routed | tile-route-2, commit 13e2e3c |
-| Top die, channels | channels of 10 um at most | 434.384 x 354.352 um, widest channel 9.856 um | cluster-route-1, commit 64f27f9 |
+| Tile outline | 10,650 um2 at most, height 1.2 x width | 94.176 x 112.860 um, 10,628.7 um2 | tile-route-3 (placement), commit fad1303 |
+| Top die, channels | 148,800 um2 at most, channels of 10 um at most | 425.744 x 348.952 um, 148,563.6 um2, channels 9.808 um as drawn | cluster-place-6, after commit fad1303 |
+| Tile clock skew, slow corner | 58.8 ps at port registers (aim 30 ps over every register) | 25.8 ps over every register after the tree | tile-route-3 (clock tree), commit fad1303 |
+| Top clock skew, slow corner | 58.8 ps at port registers (aim 50 ps) | 190.4 ps over the top's registers after the tree (**miss**) | cluster-cts-5, before commit 4ebf26c |
 | Vt mix per level | RVT 30% or more, SLVT 35% or less | tile RVT 78.9%, SLVT 14.1%; top RVT 82.5%, SLVT 0% (global route) | tile-route-2 (13e2e3c), cluster-route-1 (64f27f9), before recovery |
 | DRC and LVS | clean | tile clean; top DRC clean on 317 sampled windows, LVS 5 shorts (**miss**) | tile-signoff-1 (64f27f9), cluster-signoff-2 (after 210d387) |
 | Coverage of lines and branches | 90% | 100% and 100% at both levels | tile-signoff-1 (64f27f9), CI of 488d109 |
@@ -78,9 +82,11 @@ Keep `build/` as a link to a folder outside the checkout if you want results to 
 
 These are the misses and the work still to come, each with the record that gives its figure.
 
-- The tile misses setup by 9.07 ps and hold by up to 15.96 ps at its input ports, because the derates on the clock insertion delay take most of the 150 ps capture budget (runs/signoff.rst).
-- The routed top of cluster-route-1 fails LVS with five shorts where its wires cross a 0.144 um strip along the tiles' lower edges, which the tile's global-route LEF left free, and its router left one marker; it misses setup on the scan lockup paths into PE 0 (-194.6 ps), hold by up to 34.8 ps, slew (305 pins), clock-pin slew (374 ps) and port-register skew (128.1 ps), and its level check fails with the tile's (cluster-signoff-2, runs/signoff.rst). Flat timing reads the same paths 14 ps (hold) and 135 ps (setup) worse (flat-1, runs/checks.rst). The ECO that mends these (`make cluster-eco`) reached hold +10 ps by its own estimate and left 37 slew misses read on old wires, but its incremental reroute did not converge (over a million router markers in the first pass), and the fresh global route of its result stopped at its first extra iteration on congestion that names clock nets (GRT-0228), with or without the ECO's clock buffer moves (cluster-eco-6, cluster-eco-7); the same happens to cluster-route-1's own clock-tree database once it is written as DEF and read back, so that round trip is the cause; kept in the database, the ECO's global route went on past that point but ended its 30 extra iterations with 143 edges over by one track (GRT-0116, cluster-eco-8, runs/cluster_route.rst), and its detailed route (about 3.5 hours on 14 threads for cluster-route-1) is still to run.
-- The top's tree has 230 ps of skew at the slow corner, from gated branches that the tree builder balances only coarsely (runs/cluster_route.rst); the ECO's hold repair covers it with buffers rather than removing it.
-- `make signoff` has not been run end to end from a clean checkout; this pass ran the top's sign-off and flat timing on the results of earlier stages. The top's DRC ran on the 317 of 1,584 windows that the command sampled.
-- Vt recovery has not been run, so both levels hold their flow's Vt mix, which already meets the specification's shares.
+- The tile of this pass (tile-route-3) is in detailed routing. Its global route read setup -5.74 ps on three registers behind ``drn_crd_in`` as the flow estimates it, and its sign-off run is still to come (runs/tile_route.rst).
+- The top's tree has 190 ps of skew after the tree at the slow corner, from gated branches that the tree builder balances against the free ones only through delay at the register tree's root. The tiles' own trunk aligns their registers with the top's (runs/cluster_route.rst).
+- The top's global route overflows where the stream's hop between chain stages 0 and 1 crosses PE 0, on which no layer gives a horizontal track (runs/vpe_cluster_congestion.png). The fix, horizontal room over the tiles or a chain stage region and pin order that keep the hop in the channel, is not built yet.
+- The first pass's top misses (cluster-signoff-2) stand until the top is routed again: LVS shorts from the stale tile LEF (now obstructed over the whole outline and checked equal between stages by `make tile-views-check`), one router marker at SRAM 2 (routing keep-outs added), slew, scan lockup setup and hold.
+- Flat timing and the scan shift simulation have not been run on this pass's layouts.
+- `make signoff` has not been run end to end from a clean checkout.
+- Vt recovery (`make tile-vtr`, `make cluster-vtr`) is written but not run on a routed database of this pass.
 - Two mutants survive: one changes the order of reads between contexts, which the interface leaves free, and one changes PE 6's read arbiter in the same way. The clock-gate mutant that zero-delay simulation could not see is now caught by test-enable pulses between the clock's edges (runs/bench.rst).
