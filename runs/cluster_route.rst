@@ -263,5 +263,6 @@ Global placement diverged after 910 iterations with every fence's overflow stuck
 
 The fences were taken out again.
 The hop is now to be kept at the channel's mouth from the tile's side: its chain pins, which the placer spreads over the upper 55% of the side edges (from 53 um up in tile-route-3), are to be packed into the top part of each side edge, so that the stages gather at the mouth without a fence.
-That changes the tile's pins and so waits for the tile's next build.
+That changes the tile's pins and so waits for the tile's next build; ``flow/scripts/tile_pins.tcl`` now packs them into the upper 30 um of each side edge.
+Pin placement alone was run on tile-route-3's placement with the packed regions: every pin found a slot, and the tile's I/O nets grew from 35,543 um to 44,273 um of half-perimeter wire length, which the tile's next global route has to absorb.
 

@@ -8,7 +8,7 @@ set width [expr {double([[$block getDieArea] dx]) / $dbu}]
 # North faces the SRAM row. Its west part takes the configuration ports, its middle the operand ports
 # facing the bank feeder at the middle of the column, and its east part the result and credit ports
 # facing the chain stage at the mouth of the next channel. West takes the chain in and east the chain
-# out, both at the north end, where the chain stages sit. Clock, reset and scan enable enter at the
+# out. Clock, reset and scan enable enter at the
 # middle of the north edge.
 set middle {}
 set config {}
@@ -56,5 +56,11 @@ set_io_pin_constraint -pin_names $middle -region $window
 set_io_pin_constraint -pin_names $config -region [format "top:1.0-%.3f" [expr {$width * 0.22}]]
 set_io_pin_constraint -pin_names $operand -region [format "top:%.3f-%.3f" [expr {$width * 0.24}] [expr {$width * 0.74}]]
 set_io_pin_constraint -pin_names $result -region [format "top:%.3f-%.3f" [expr {$width * 0.76}] [expr {$width - 1.0}]]
-set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" [expr {$height * 0.45}] [expr {$height - 1.0}]]
-set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" [expr {$height * 0.45}] [expr {$height - 1.0}]]
+
+# Pack the chain pins at the north end of the side edges
+# The chain stages then gather at the channel's mouth, and the stream's hop from stage to stage runs in
+# the channel beside the SRAM row. With the pins over the upper half of the edge, the stages spread down
+# the channels and the hop crossed PE 0, where the top has no horizontal track (run cluster-grt-1).
+# 280 west pins at two tracks of M4 take 27 um.
+set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" [expr {$height - 31.0}] [expr {$height - 1.0}]]
+set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" [expr {$height - 31.0}] [expr {$height - 1.0}]]
