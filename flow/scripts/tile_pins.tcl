@@ -8,8 +8,7 @@ set width [expr {double([[$block getDieArea] dx]) / $dbu}]
 # North faces the SRAM row. Its west part takes the configuration ports, its middle the operand ports
 # facing the bank feeder at the middle of the column, and its east part the result and credit ports
 # facing the chain stage at the mouth of the next channel. West takes the chain in and east the chain
-# out. Clock, reset and scan enable enter at the
-# middle of the north edge.
+# out. Clock, reset and scan enable enter at the middle of the north edge.
 set middle {}
 set config {}
 set operand {}

@@ -61,7 +61,7 @@ You need these tools on the path, as installed on the project's machines: `signo
 | `make flat-timing` | Flat timing of the top with all eight tiles, from both sign-off runs |
 | `make vt-share`, `make utilization`, `make clock-report` | Vt share, utilization and clock arrival of a database |
 
-`make ci` took 18 minutes 37 seconds from a clean clone of commit cff07f8 with an empty `HOME` (exit 0), on an otherwise quiet machine (19 minutes 57 seconds for commit aad4d1d with two ECO runs beside it). The later commits change documents only.
+`make ci` took 27 minutes 13 seconds from a clean clone of commit b9d900c with an empty `HOME` (exit 0), beside a tile's detailed route on eight threads and other runs; on an otherwise quiet machine it took 18 minutes 37 seconds (commit cff07f8).
 `make signoff` takes several hours, most of it in detailed routing (1 hour 50 minutes for the tile on eight threads).
 Each flow stage is redone when the content of its inputs changes, so a fresh checkout rebuilds every result from committed files.
 Keep `build/` as a link to a folder outside the checkout if you want results to survive a new checkout.
