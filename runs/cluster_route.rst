@@ -229,6 +229,16 @@ A trace of cluster-cts-3 shows the cause of the insertion: the tree builder put 
 The tiles' trunk (``cluster_cts.tcl``) brings the clock from the south pin up the middle channel and out to the eight tile pins in 419 ps, with every tile on the same path length, so the tiles' registers land within 10 ps of the top's mean.
 Clustering the clones 16 at a time shortens the gated branches and cut the skew by a fifth (cluster-cts-5), which is the setting now in ``flow/vpe_cluster/config.mk``.
 The skew is still more than three times the 58.8 ps that sign-off allows at port registers, and the aim of 50 ps over the top's and the tiles' registers together is not met.
+The late arrivals of cluster-cts-5's tree, by unit and by whether a clone gates the register (slow corner, wires estimated from placement), show the spread inside every group rather than between the groups::
+
+    free    u_drain_merge    605 registers  min 510.7  mean 545.6  max 591.1
+    free    u_chain           82            min 536.4  mean 578.4  max 684.9
+    free    u_feeder         224            min 541.7  mean 565.5  max 607.1
+    gated   u_chain         3000            min 487.5  mean 564.9  max 661.3
+    gated   u_drain_merge   6336            min 512.4  mean 587.0  max 654.4
+    gated   u_feeder        2112            min 520.3  mean 610.7  max 691.3
+    gated   u_fill_dist      834            min 500.1  mean 585.6  max 690.5
+
 The tree that remains to be built is one in which the gated branches are balanced against the free ones, either by placing the clones' CLK pins at the depth of the free leaves or by a hand-built tree below the tiles' trunk, and it is the next step for the top.
 
 Global route and congestion
