@@ -113,7 +113,7 @@ east        M4             ``drain_*``
 north       none
 =========== ============== ==============================================================================
 
-The outline is 434.384 x 354.352 um at placement (run cluster-place-3).
+The outline is 425.744 x 348.952 um (148,564 um2), from the tile's outline of 94.176 x 112.860 um (run cluster-place-6).
 The final outline and the pin coordinates are those of the hand-off LEF.
 The cluster routes its signals on M1 to M7, and M8 and M9 carry its power grid.
 The LEF's obstructions show what is left for routing over the cluster.
@@ -156,4 +156,4 @@ These parts of the hand-off rest on models or estimates, not on measured data:
 * The SRAM has a typical timing view only. It is derated by 10% at both corners, and every slack through an SRAM pin is an estimate on that basis.
 * Each SRAM is taken at 5 mW, because the models carry no power.
 * The SRAM has no layout in the kit, so each SRAM is an empty cell in the GDS, and DRC and LVS around it are those of the kit's stock blocks.
-* The outline rests on a tile outline that assumes 12% growth of the cells from synthesis to routing, so it can change when the first routed tile measures the growth. The delivered LEF and netlist carry the final figures.
+* The outline rests on the tile's routed cell area at the RTL freeze (6,467 um2 with taps) at 62% utilization. The delivered LEF and netlist carry the final figures.
