@@ -40,8 +40,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # Port budgets
 # A path between the tile and the top is split into 250 ps of launch (clock to pin), the top's share and a
 # capture budget (pin to D), with 35 ps of uncertainty (Sonorant-VPE specification, Timing budgets).
-# The chain and operand inputs come from registers across a channel, so they get 300 ps of capture and
-# the top keeps 591 ps; the other inputs keep 150 ps. Every input arrives at least 20 ps after the mean
+# The chain, operand and credit inputs come from registers of the chain stages, feeders and drain merge,
+# so they get 300 ps of capture and the top keeps 591 ps; configuration and reset keep 150 ps. Every input arrives at least 20 ps after the mean
 # clock arrival, and every output is held at least 20 ps after it, so that each level is hold-safe on its
 # own. All budgets count from the mean clock arrival of the tile's registers.
 source /opt/signoff/sdc.tcl
@@ -70,7 +70,7 @@ set_output_delay {*}$outside -min $output_min $operand_out
 
 # Result side, north
 set result_in [get_ports {fwd_crd_in_valid fwd_crd_in_src[*] drn_crd_in}]
-set_input_delay {*}$outside -max $input_max $result_in
+set_input_delay {*}$outside -max $input_wide $result_in
 set_input_delay {*}$outside -min $input_min $result_in
 set result_out [get_ports {res_valid res_drain res_ctx[*] res_src[*] res_data[*]}]
 set_output_delay {*}$outside -max $output_max $result_out

@@ -102,7 +102,7 @@ Test names are runs of the cluster testbench.
    * - DR-18
      - At the input ports the 5% derates on the tile's clock insertion delay, counted at both the reference register and the capturing one, took most of the 150 ps capture budget, so setup (-9.07 ps from ``rd_req_ready``) and hold (-15.96 ps at FF from ``cfg_sel``) could not both be met (tile-signoff-1).
      - serious
-     - Chain and operand inputs, which come from a register across a channel, get 300 ps of capture. Every input arrives at least 20 ps after the tile's mean clock arrival and every output holds at least 20 ps after it, so each level is hold-safe on its own. The tile's tree is shallower (DR-20).
+     - Chain, operand and credit inputs, which come from registers of the chain stages, feeders and drain merge, get 300 ps of capture. Every input arrives at least 20 ps after the tile's mean clock arrival and every output holds at least 20 ps after it, so each level is hold-safe on its own. The tile's tree is shallower (DR-20).
      - tile-route-3 and its sign-off run
    * - DR-19
      - The top was routed against the tile's global-route LEF, whose obstructions began 0.517 um above the tile's lower edge, where the routed tile has metal from 0.373 um, and LVS found five shorts (cluster-signoff-2).

@@ -521,7 +521,7 @@ Timing budgets
 A path that crosses the tile boundary is split as follows.
 
 ============================================= ========================== ==================
-Part                                          Chain and operand inputs   Other inputs
+Part                                          Chain, operand and credit  Configuration, reset
 ============================================= ========================== ==================
 tile launch (clock to Q and wire to the pin)  250 ps                     250 ps
 top logic and wire, pin to pin                550 ps                     550 ps
@@ -531,9 +531,9 @@ capture setup and clock skew between levels   41 ps                      191 ps
 period                                        1,176 ps                   1,176 ps
 ============================================= ========================== ==================
 
-The chain inputs (``act_in_*``, ``fwd_in_*``) come from the chain stage at the mouth of the channel beside the tile, and the operand inputs (``rd_req_ready``, ``rd_rsp_*``) from the bank feeder across the channel to the SRAM row.
-Both are a register and a short wire in the top, far below 550 ps, so the tile's capture side gets 300 ps there, where the read port's skid control needs more than 150 ps.
-The credit, configuration and reset inputs keep 150 ps, because the configuration bus reaches all eight tiles from one place.
+The chain inputs (``act_in_*``, ``fwd_in_*``) come from the chain stage at the mouth of the channel beside the tile, the operand inputs (``rd_req_ready``, ``rd_rsp_*``) from the bank feeder across the channel to the SRAM row, and the credit inputs (``fwd_crd_in_*``, ``drn_crd_in``) from registers of the next chain stage and of the drain merge.
+Each is a register and at most a few hundred micrometres of buffered wire in the top, far below 550 ps, so the tile's capture side gets 300 ps there, where the read port's skid control and the drain credit count need more than 150 ps.
+The configuration and reset inputs keep 150 ps, because the configuration bus reaches all eight tiles from one place.
 
 Every tile input arrives at least 20 ps after the mean clock arrival, and every tile output holds at least 20 ps after it.
 The two minimums are paired, so each level is hold-safe on its own: the tile repairs hold against an input that moves 20 ps after its clock, and the launching side, whether a tile output or a register of the top, must not change earlier.
