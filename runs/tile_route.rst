@@ -249,3 +249,27 @@ Global route (tile-grt-6 in the logs) needed 9 of its 30 extra iterations and en
     [INFO GRT-0096] Final congestion report:
     Total          1303259        415029           31.85%             0 /  0 /  0
     [INFO FLW-0009] Clock clk slack -5.740
+
+Chain pins packed and credit budgets (tile-route-4, through global route)
+-------------------------------------------------------------------------
+
+The tile was built again from commit 788eb1a, with its chain pins packed into the upper 30 um of each side edge (for the top's congestion, see *Top clock tree and routing*) and with the credit inputs given the 300 ps capture budget of the chain and operand inputs (*Sonorant-VPE specification*, section Timing budgets).
+It was taken through global route in a work folder of its own (``TILE_WORK=build/flow/vpe_tile_next``), on four threads.
+
+================================= ================== ==================
+Figure                            tile-route-3       tile-route-4
+================================= ================== ==================
+Commit                            fad1303            788eb1a
+Setup WNS after the tree (ps)     -5.18              +1.45
+Hold WNS after the tree (ps)      +4.82              +5.00
+Hold buffers, tree and route      106 and 73         143 and 35
+Skew, slow (ps, clock report)     25.8               31.6
+Mean arrival, slow (ps)           229.8              230.1
+Extra global route iterations     9                  9
+Overflow                          0                  0
+Setup after global route (ps)     -5.74              +1.97
+Cell area (um2, without taps)     6,395              6,403
+================================= ================== ==================
+
+The packed pins cost the tile no overflow and no slack that the flow could see, and the credit budget takes away the only setup miss of tile-route-3.
+Its detailed route has not been run yet.
