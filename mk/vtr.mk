@@ -1,0 +1,80 @@
+# Vt recovery on the closed tile and top
+
+VTR_THREADS ?= 4
+VTR_SCRIPT = flow/scripts/vt_recovery.tcl
+
+# Run the script in one ORFS session
+# ORFS pipes the session through tee, so the log's verdict decides, not the exit status.
+# Arguments: ORFS call, log folder, log stem, session variables.
+vtr_session = $(1) run RUN_SCRIPT=$(abspath $(VTR_SCRIPT)) RUN_LOG_NAME_STEM=$(3) $(4) \
+  && grep -q '^vt_recovery: PASS$$' $(2)/$(3).log
+
+# Inputs of a session
+# Sign-off writes each corner's parasitics into its out folder as parasitics/SS.spef and FF.spef. The
+# typical libraries are named by the level's ORFS variables, which ORFS expands, so that they hold the
+# same flavours as the slow and fast ones.
+# Arguments: database, SDC, sign-off out folder, typical libraries.
+vtr_inputs = VTR_IN_DB=$(abspath $(1)) VTR_SDC=$(abspath $(2)) \
+  VTR_SPEF_SLOW=$(abspath $(3))/parasitics/SS.spef VTR_SPEF_FAST=$(abspath $(3))/parasitics/FF.spef \
+  'VTR_POWER_LIBS=$(4)'
+
+# Recover one level
+# Shift mode is timed on the closed database first, and the swaps are chosen in func. The result is
+# then timed afresh in each mode, since the ECO's own session reads its swaps incrementally, and held
+# to the closed database's figures. Last, the variant gets its GDS.
+# Arguments: ORFS call of the vtr variant, its log folder, its results folder, closed database, SDC,
+# sign-off out folder of the closed database, typical libraries.
+vtr_run = $(call vtr_session,$(1),$(2),6_vtr_shift_closed,SIGNOFF_MODE=shift VTR_SWAP=0 \
+    VTR_SAVE_FIGURES=$(abspath $(3))/closed_shift.figures $(call vtr_inputs,$(4),$(5),$(6),$(7))) \
+  && $(call vtr_session,$(1),$(2),6_vtr,SIGNOFF_MODE=func \
+    VTR_SAVE_FIGURES=$(abspath $(3))/closed_func.figures $(call vtr_inputs,$(4),$(5),$(6),$(7))) \
+  && $(call vtr_session,$(1),$(2),6_vtr_func,SIGNOFF_MODE=func VTR_SWAP=0 \
+    VTR_JUDGE_FIGURES=$(abspath $(3))/closed_func.figures $(call vtr_inputs,$(3)/6_final.odb,$(5),$(6),$(7))) \
+  && $(call vtr_session,$(1),$(2),6_vtr_shift,SIGNOFF_MODE=shift VTR_SWAP=0 \
+    VTR_JUDGE_FIGURES=$(abspath $(3))/closed_shift.figures $(call vtr_inputs,$(3)/6_final.odb,$(5),$(6),$(7))) \
+  && $(1) do-gds
+
+# Sign-off's parasitics of the closed tile
+# The parasitics check alone extracts every corner into the out folder, without the rest of a run.
+TILE_VTR_SIGNOFF = build/signoff/vpe_tile_closed
+TILE_VTR_PARASITICS_INPUTS = signoff/vpe_tile.toml $(TILE_ROUTE_STAMPS)/route.done
+TILE_VTR_PARASITICS_RUN = signoff run signoff/vpe_tile.toml --only parasitics --out $(TILE_VTR_SIGNOFF) -j $(VTR_THREADS)
+.PHONY: tile-vtr-parasitics
+tile-vtr-parasitics: tile-route
+	@$(call run_stage,tile-vtr-parasitics,$(TILE_ROUTE_STAMPS)/vtr-parasitics.done,$(TILE_VTR_PARASITICS_INPUTS),$(TILE_VTR_PARASITICS_RUN),$(TILE_VTR_SIGNOFF)/parasitics/SS.spef)
+
+# Recover the routed tile into its vtr variant
+TILE_VTR_RESULTS = $(TILE_ROUTE_WORK)/results/asap7/vpe_tile/vtr
+TILE_VTR_LOGS = $(TILE_ROUTE_WORK)/logs/asap7/vpe_tile/vtr
+TILE_VTR_ORFS = $(TILE_ROUTE_ORFS) NUM_CORES=$(VTR_THREADS) FLOW_VARIANT=vtr
+TILE_VTR_LIBS = $$(TC_NLDM_LIB_FILES)
+TILE_VTR_INPUTS = $(VTR_SCRIPT) mk/vtr.mk constraints/vpe_tile.sdc $(TILE_ROUTE_STAMPS)/vtr-parasitics.done
+.PHONY: tile-vtr
+tile-vtr: tile-vtr-parasitics
+	@$(call run_stage,tile-vtr,$(TILE_ROUTE_STAMPS)/vtr.done,$(TILE_VTR_INPUTS),$(call vtr_run,$(TILE_VTR_ORFS),$(TILE_VTR_LOGS),$(TILE_VTR_RESULTS),$(TILE_ROUTE_RESULTS)/6_final.odb,constraints/vpe_tile.sdc,$(TILE_VTR_SIGNOFF),$(TILE_VTR_LIBS)),$(TILE_VTR_RESULTS)/6_final.gds)
+
+# The top's closed database
+# base is the routed top of cluster-route, and eco the variant of cluster-eco-route.
+CLUSTER_VTR_SOURCE ?= base
+CLUSTER_VTR_SOURCE_STAGE = $(if $(filter eco,$(CLUSTER_VTR_SOURCE)),eco-route,route)
+
+# Sign-off's parasitics of the closed top
+CLUSTER_VTR_SIGNOFF = build/signoff/vpe_cluster_closed
+CLUSTER_VTR_PARASITICS_INPUTS = signoff/vpe_cluster.toml $(CLUSTER_STAMPS)/$(CLUSTER_VTR_SOURCE_STAGE)
+CLUSTER_VTR_PARASITICS_RUN = signoff run signoff/vpe_cluster.toml -D flow_variant=$(CLUSTER_VTR_SOURCE) --only parasitics \
+  --out $(CLUSTER_VTR_SIGNOFF) -j $(VTR_THREADS)
+.PHONY: cluster-vtr-parasitics
+cluster-vtr-parasitics: cluster-$(CLUSTER_VTR_SOURCE_STAGE)
+	@$(call run_stage,cluster-vtr-parasitics,$(CLUSTER_STAMPS)/vtr-parasitics,$(CLUSTER_VTR_PARASITICS_INPUTS),$(CLUSTER_VTR_PARASITICS_RUN),$(CLUSTER_VTR_SIGNOFF)/parasitics/SS.spef)
+
+# Recover the routed top into its vtr variant
+# Its GDS takes the recovered tile's layout, which the top's own flow must then have been built around.
+CLUSTER_VTR_TILE_GDS ?= $(TILE_VTR_RESULTS)/6_final.gds
+CLUSTER_VTR_RESULTS = $(CLUSTER_WORK)/results/asap7/vpe_cluster/vtr
+CLUSTER_VTR_LOGS = $(CLUSTER_WORK)/logs/asap7/vpe_cluster/vtr
+CLUSTER_VTR_ORFS = $(CLUSTER_ORFS) NUM_CORES=$(VTR_THREADS) FLOW_VARIANT=vtr TILE_GDS=$(abspath $(CLUSTER_VTR_TILE_GDS))
+CLUSTER_VTR_LIBS = $$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $$(TILE_VIEWS)/vpe_tile_typical.lib
+CLUSTER_VTR_INPUTS = $(VTR_SCRIPT) mk/vtr.mk constraints/vpe_cluster.sdc $(CLUSTER_STAMPS)/vtr-parasitics
+.PHONY: cluster-vtr
+cluster-vtr: cluster-vtr-parasitics
+	@$(call run_stage,cluster-vtr,$(CLUSTER_STAMPS)/vtr,$(CLUSTER_VTR_INPUTS),$(call vtr_run,$(CLUSTER_VTR_ORFS),$(CLUSTER_VTR_LOGS),$(CLUSTER_VTR_RESULTS),$(CLUSTER_WORK)/results/asap7/vpe_cluster/$(CLUSTER_VTR_SOURCE)/6_final.odb,constraints/vpe_cluster.sdc,$(CLUSTER_VTR_SIGNOFF),$(CLUSTER_VTR_LIBS)),$(CLUSTER_VTR_RESULTS)/6_final.gds)

@@ -60,6 +60,8 @@ You need these tools on the path, as installed on the project's machines: `signo
 | `make scan-sim` | Scan shift simulation through every chain of a stitched netlist |
 | `make flat-timing` | Flat timing of the top with all eight tiles, from both sign-off runs |
 | `make vt-share`, `make utilization`, `make clock-report` | Vt share, utilization and clock arrival of a database |
+| `make tile-vtr`, `make cluster-vtr` | Vt recovery ECO on each level's routed database, as the `vtr` variant with its GDS |
+| `make unit-pictures`, `make congestion-map` | Placement pictures coloured by unit, and the global router's overflow over a database |
 
 `make ci` took 27 minutes 13 seconds from a clean clone of commit b9d900c with an empty `HOME` (exit 0), beside a tile's detailed route on eight threads and other runs; on an otherwise quiet machine it took 18 minutes 37 seconds (commit cff07f8).
 `make signoff` takes several hours, most of it in detailed routing (1 hour 50 minutes for the tile on eight threads).
@@ -88,5 +90,5 @@ These are the misses and the work still to come, each with the record that gives
 - The first pass's top misses (cluster-signoff-2) stand until the top is routed again: LVS shorts from the stale tile LEF (now obstructed over the whole outline and checked equal between stages by `make tile-views-check`), one router marker at SRAM 2 (routing keep-outs added), slew, scan lockup setup and hold.
 - Flat timing and the scan shift simulation have not been run on this pass's layouts.
 - `make signoff` has not been run end to end from a clean checkout.
-- Vt recovery (`make tile-vtr`, `make cluster-vtr`) is written but not run on a routed database of this pass.
+- Vt recovery (`make tile-vtr`, `make cluster-vtr`, `flow/scripts/vt_recovery.tcl`, with the sign-off configurations `signoff/vpe_tile_vtr.toml` and `signoff/vpe_cluster_vtr.toml`) is written and was tried only on the placed tile and top and on the tile's clock-tree database with estimated parasitics (leakage at TT 0.117 to 0.084 mW for the tile's own cells, slack unchanged at both corners), not on a routed database with sign-off's parasitics. The Vt-mix goals cannot be given to the sign-off command, which has no figure per threshold, so `make vt-share` judges them.
 - Two mutants survive: one changes the order of reads between contexts, which the interface leaves free, and one changes PE 6's read arbiter in the same way. The clock-gate mutant that zero-delay simulation could not see is now caught by test-enable pulses between the clock's edges (runs/bench.rst).
