@@ -244,7 +244,7 @@ The insertion is lower by about 25 ps and the skew at the slow corner by about a
 The insertion is still five buffer levels deep, so it is not yet well under that of tile-cts-5.
 
 Setup after the tree misses by 5.18 ps on 11 endpoints, all registers behind input ports (``stream_valid``, ``drain_credit``, ``credit_valid``, ``response_valid``, ``act_in_ready``).
-Global route (tile-grt-6 in the logs) needed 9 of its 30 extra iterations and ended without overflow, with 7 boxes of overflow on the cloned gates' clock nets at iteration 5, and its repair left setup at -5.74 ps on three endpoints (``drain_credit``, from ``drn_crd_in`` with the 150 ps capture budget) and inserted 73 hold buffers::
+The global route of tile-route-3 needed 9 of its 30 extra iterations and ended without overflow, with 7 boxes of overflow on the cloned gates' clock nets at iteration 5, and its repair left setup at -5.74 ps on three endpoints (``drain_credit``, from ``drn_crd_in`` with the 150 ps capture budget) and inserted 73 hold buffers::
 
     [INFO GRT-0096] Final congestion report:
     Total          1303259        415029           31.85%             0 /  0 /  0
