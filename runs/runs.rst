@@ -63,7 +63,7 @@ The record named in the last column gives the cause and the fix wherever a run d
    cluster-grt-2, fad1303+, vpe_cluster, "global route, tile M6 obstruction removed (stopped)", , , , "10,207 edges", , , cluster_route.rst
    grt-probe-2, fad1303+, vpe_cluster, "first global route, tile M6 obstruction and pins removed", , , , "20,000 edges (capped)", , , cluster_route.rst
    cluster-place-7, b9d900c+, vpe_cluster, "placement with chain stage fences (GPL-0305)", , , , , , , cluster_route.rst
-   tile-route-4, 788eb1a, vpe_tile, "clock tree, global route (detailed route running)", +1.97, 0, +5.00, 0, running, "6,403", tile_route.rst
+   tile-route-4, 788eb1a, vpe_tile, "clock tree, global route (detailed route stopped)", +1.97, 0, +5.00, 0, running, "6,403", tile_route.rst
 
 Runs tile-place-6 and tile-route-3 give the flow's own figures (tile-route-3 after its global route), and the top's runs of this pass stopped at the tree or the global route, whose figures are in their record; a + after a commit marks a working copy after it.
 Run cluster-signoff-2 ran on a working copy after commit 210d387 (see its record), and its area is the top's own cells.

@@ -272,4 +272,4 @@ Cell area (um2, without taps)     6,395              6,403
 ================================= ================== ==================
 
 The packed pins cost the tile no overflow and no slack that the flow could see, and the credit budget takes away the only setup miss of tile-route-3.
-Its detailed route has not been run yet.
+Its detailed route was started on six threads beside tile-route-3's and stopped at 60% of its first pass (5,762 markers), because it could not end within the session; it starts again from the saved global route.
