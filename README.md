@@ -8,8 +8,9 @@ Each PE runs six hardware contexts that issue 16-lane INT8 dot products (reduced
 
 **Status: second pass under way, not signed off.**
 The specification's outline goals are in: the tile is rebuilt at 94.176 x 112.860 um (10,629 um2 against 10,650) and the top's die follows at 425.744 x 348.952 um (148,564 um2 against 148,800).
-The tile's clock gates are cloned per group of registers before the tree, which cut its hold buffers from 2,980 to 106 and its skew to 25.8 ps at the slow corner, and its port budgets are set per interface with paired minimum delays (runs/tile_route.rst).
-The tile of this pass (tile-route-3) is in detailed routing, and the top has been taken to its clock tree and a global route whose congestion map names the cause of its overflow (runs/cluster_route.rst).
+The tile's clock gates are cloned per group of registers before the tree, which cut its hold buffers after the tree from 2,980 to 106 and its skew to 25.8 ps at the slow corner, and its port budgets are set per interface with paired minimum delays (runs/tile_route.rst).
+The tile of the committed flow (tile-route-4) meets setup by 1.97 ps after global route with no overflow, and its detailed route is still to run; the tile of the commit before it (tile-route-3) is in detailed routing.
+The top has been taken to its clock tree and a global route, whose congestion map names the cause of its overflow, and it is not routed at the new die (runs/cluster_route.rst).
 The last full sign-off runs on record are those of the first pass, at the earlier outline (tile-signoff-1, cluster-signoff-2), and both say FAIL.
 The RTL is frozen (see below).
 Neither level gives SIGNOFF PASS yet, and every miss is listed in `signoff/pending` with its figure.
@@ -84,7 +85,7 @@ Keep `build/` as a link to a folder outside the checkout if you want results to 
 
 These are the misses and the work still to come, each with the record that gives its figure.
 
-- The tile of this pass (tile-route-3) is in detailed routing. Its global route read setup -5.74 ps on three registers behind ``drn_crd_in`` as the flow estimates it, and its sign-off run is still to come (runs/tile_route.rst).
+- Neither tile of this pass is routed and signed off yet. The committed flow's tile (tile-route-4) meets setup and hold after global route as the flow estimates them; tile-route-3, before the credit inputs got their 300 ps budget, read setup -5.74 ps behind `drn_crd_in` and is in detailed routing (runs/tile_route.rst).
 - The top's tree has 190 ps of skew after the tree at the slow corner, from gated branches that the tree builder balances against the free ones only through delay at the register tree's root. The tiles' own trunk aligns their registers with the top's (runs/cluster_route.rst).
 - The top's global route overflows where the stream's hop between chain stages 0 and 1 crosses PE 0, on which no layer gives a horizontal track (runs/vpe_cluster_congestion.png). The fix, horizontal room over the tiles or a chain stage region and pin order that keep the hop in the channel, is not built yet.
 - The first pass's top misses (cluster-signoff-2) stand until the top is routed again: LVS shorts from the stale tile LEF (now obstructed over the whole outline and checked equal between stages by `make tile-views-check`), one router marker at SRAM 2 (routing keep-outs added), slew, scan lockup setup and hold.
