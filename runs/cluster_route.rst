@@ -276,3 +276,18 @@ The hop is now to be kept at the channel's mouth from the tile's side: its chain
 That changes the tile's pins and so waits for the tile's next build; ``flow/scripts/tile_pins.tcl`` now packs them into the upper 30 um of each side edge.
 Pin placement alone was run on tile-route-3's placement with the packed regions: every pin found a slot, and the tile's I/O nets grew from 35,543 um to 44,273 um of half-perimeter wire length, which the tile's next global route has to absorb.
 
+Packed chain pins at the top (cluster-grt-3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was built again from commit ab4d328 through global route, against the views of tile-route-4's global route, whose chain pins are packed into the upper 30 um of each side edge, with the tree of cluster-cts-5's settings judged before repair (``CLUSTER_CTS_TREE_ONLY=1``).
+After five extra iterations its report holds 3,242 overflowed edges against cluster-grt-1's 10,207, and the edges of no capacity inside PE 0 fell from 9,532 to 1,926 (``runs/vpe_cluster_congestion_packed.png``)::
+
+    1424 violation type: Horizontal congestion
+    1818 violation type: Vertical congestion
+    1209 net:pe_res_data\
+     792 net:chain_data\
+     395 net:pe_fwd_data\
+
+The horizontal band across PE 0 is gone.
+What is left sits in the SRAM row between columns 1 and 2, below the clock, reset and APB pins, where the result, chain and forward buses of the middle stages meet the configuration bus, and in four vertical lines across PE 0 from the activation pins on the south edge.
+

@@ -4,6 +4,45 @@ Sign-off runs
 Each level was run through the full ``signoff run`` on its routed database, with ``--record``, which wrote ``runs/signoff.csv``.
 The verdicts and every miss are below, and each miss stands in ``signoff/pending`` with its figure.
 
+Tile at the outline goal (tile-signoff-2)
+-----------------------------------------
+
+``signoff run signoff/vpe_tile.toml --record -j 9`` on the routed tile of run tile-route-3 (the tile flow of commit fad1303, judged against the constraints and sign-off configuration of commit ab4d328, which give the credit inputs the 300 ps capture budget) ended::
+
+    SIGNOFF OPEN vpe_tile (not signed off): 26 passed; open: slack; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Every layout, deck and function check passed, the die-area goal among them, and the only open check is slack, with small misses at the input ports::
+
+    fail setup/func/SS: -0.015454 ns (at least 0), rst_n to drain_credit$_DFF_P_/D; 10 of 18278 endpoints miss, by 0.09032 ns in all
+    fail hold/func/SS: -0.002664 ns (at least 0), fwd_crd_in_src[1] to credit_source[1]$_DFF_P_/D; 4 of 18278 endpoints miss, by 0.008076 ns in all
+    fail hold/func/TT: -0.001976 ns (at least 0), fwd_crd_in_src[1] to credit_source[1]$_DFF_P_/D; 4 of 18278 endpoints miss
+
+Shift mode reads the same paths.
+Setup is met at TT (+30.6 ps) and FF (+52.3 ps), and hold at FF (+0.7 ps).
+The reset input keeps the 150 ps capture budget, and its path into the drain credit count needs about 165 ps.
+The hold misses are on a credit input whose 20 ps minimum arrival the flow repaired to 5 ps of margin at both corners on estimated wires, and the extracted wires took 7.7 ps of that.
+
+============================== =================== ========================= =========================
+Figure                         Specification       tile-signoff-1            tile-signoff-2
+============================== =================== ========================= =========================
+Die area (um2)                 10,650 at most      11,133 (96.336 x 115.560) 10,629 (94.176 x 112.860)
+Setup, SS (ps)                 0 or better         -9.07                     -15.45 (10 endpoints)
+Hold, FF (ps)                  0 or better         -15.96                    +0.71
+Hold, SS (ps)                  0 or better         -11.33                    -2.66 (4 endpoints)
+Clock skew, SS (ps)            58.8 at port regs   31.9                      26.1
+Clock latency (ps)                                 236.6                     207.2
+Port-register skew (ps)        58.8                                          14.9
+Clock-pin slew, TT (ps)        60 at most                                    23.4
+IR drop                        1.0%                0.24%                     0.20% (1.42 mV)
+Power (mW)                                         9.38                      9.87
+Utilization                    62%                 59.3% with taps           61.5%
+DRC windows judged                                                           36 of 120
+============================== =================== ========================= =========================
+
+The DRC deck ran on 36 of the die's 120 windows and found no marker outside the 13 rules that stock blocks break too (14,831 markers there, not judged).
+The rtl comparison rests on 20,000 random cycles for 19 of its 27,071 points (the adder tree's ``p3_data``), and one control mutant survives (95, the read arbiter's order, which the interface leaves free).
+The next tile build (tile-route-4, committed flow) gives the credit inputs the 300 ps budget from the start; the reset input is the next candidate for it.
+
 Tile (tile-signoff-1)
 ---------------------
 

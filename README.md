@@ -9,8 +9,8 @@ Each PE runs six hardware contexts that issue 16-lane INT8 dot products (reduced
 **Status: second pass under way, not signed off.**
 The specification's outline goals are in: the tile is rebuilt at 94.176 x 112.860 um (10,629 um2 against 10,650) and the top's die follows at 425.744 x 348.952 um (148,564 um2 against 148,800).
 The tile's clock gates are cloned per group of registers before the tree, which cut its hold buffers after the tree from 2,980 to 106 and its skew to 25.8 ps at the slow corner, and its port budgets are set per interface with paired minimum delays (runs/tile_route.rst).
-The tile of the committed flow (tile-route-4) meets setup by 1.97 ps after global route with no overflow, and its detailed route is still to run; the tile of the commit before it (tile-route-3) is in detailed routing.
-The top has been taken to its clock tree and a global route, whose congestion map names the cause of its overflow, and it is not routed at the new die (runs/cluster_route.rst).
+The routed tile at the new outline (tile-route-3) gives SIGNOFF OPEN with 26 checks passed, DRC, LVS, IR drop, gatesim and the die-area goal among them, and only slack open: setup -15.45 ps on the reset input's path into the drain credit count and hold -2.66 ps at SS on a credit input (tile-signoff-2, runs/signoff.rst). The tile of the committed flow (tile-route-4) meets setup by 1.97 ps after global route with no overflow, and its detailed route is still to run.
+The top has been taken to its clock tree and global route, whose congestion map named the cause of its overflow; with the tile's chain pins packed at the channel mouths the overflowed edges fell from 10,207 to 3,242 after five iterations (cluster-grt-3), and the top is not routed at the new die (runs/cluster_route.rst).
 The last full sign-off runs on record are those of the first pass, at the earlier outline (tile-signoff-1, cluster-signoff-2), and both say FAIL.
 The RTL is frozen (see below).
 Neither level gives SIGNOFF PASS yet, and every miss is listed in `signoff/pending` with its figure.
@@ -21,20 +21,20 @@ Neither level gives SIGNOFF PASS yet, and every miss is listed in `signoff/pendi
 |---|---|---|---|
 | Sustained issue rate, four contexts per PE | 900 per 1000 cycles or more | 999 (slowest PE) | tile-signoff-1, commit 64f27f9 (bench `test=workload`) |
 | Sustained forwarding issue rate, PEs 1 to 7 | 900 or more | 999 | tile-signoff-1, commit 64f27f9 (bench `test=forward`) |
-| Tile setup, slow corner | 0 or better | -9.07 ps at input ports (**miss**) | tile-signoff-1, commit 64f27f9 |
-| Tile hold, fast and slow corners | 0 or better | -15.96 ps FF, -11.33 ps SS at input ports (**miss**) | tile-signoff-1, commit 64f27f9 |
+| Tile setup, slow corner | 0 or better | -15.45 ps, `rst_n` into the drain credit count (**miss**) | tile-signoff-2, tile flow of fad1303 |
+| Tile hold, fast and slow corners | 0 or better | +0.71 ps FF; -2.66 ps SS on a credit input (**miss**) | tile-signoff-2, tile flow of fad1303 |
 | Top setup and hold | 0 or better | setup -194.6 ps (a scan path in func), hold -33.6 ps SS and -34.8 ps FF (**miss**) | cluster-signoff-2, after commit 210d387 |
 | Flat timing, both levels | 0 or better | setup -329.1 ps, hold -47.9 ps (**miss**, the same paths) | flat-1, commit 1b2c85e |
-| Tile static IR drop | 1.0% | 0.24% | tile-signoff-1, commit 64f27f9 |
+| Tile static IR drop | 1.0% | 0.20% (1.42 mV) | tile-signoff-2, tile flow of fad1303 |
 | Top static IR drop | 2.0% | 0.99% (6.93 mV) at the bumps | cluster-signoff-2, after commit 210d387 |
 | Tile cells, `CONTEXTS` = 6 | about 34,000 planned (setting 48,000, size check at 1.5 times) | 33,938 synthesized, 36,575 placed | tile-signoff-1, commit 64f27f9 |
 | Top's own cells at synthesis | about 32,000 planned (setting 28,000, size check at 1.5 times) | 32,029 | cluster-synth-1, commit eba0302 |
-| Tile outline | 10,650 um2 at most, height 1.2 x width | 94.176 x 112.860 um, 10,628.7 um2 | tile-route-3 (placement), commit fad1303 |
+| Tile outline | 10,650 um2 at most, height 1.2 x width | 94.176 x 112.860 um, 10,629 um2, 61.5% utilized (goal check passes) | tile-signoff-2, tile flow of fad1303 |
 | Top die, channels | 148,800 um2 at most, channels of 10 um at most | 425.744 x 348.952 um, 148,563.6 um2, channels 9.808 um as drawn | cluster-place-6, after commit fad1303 |
-| Tile clock skew, slow corner | 58.8 ps at port registers (aim 30 ps over every register) | 25.8 ps over every register after the tree | tile-route-3 (clock tree), commit fad1303 |
+| Tile clock skew, slow corner | 58.8 ps at port registers (aim 30 ps over every register) | 26.1 ps over every register, 14.9 ps at port registers | tile-signoff-2, tile flow of fad1303 |
 | Top clock skew, slow corner | 58.8 ps at port registers (aim 50 ps) | 190.4 ps over the top's registers after the tree (**miss**) | cluster-cts-5, before commit 4ebf26c |
 | Vt mix per level | RVT 30% or more, SLVT 35% or less | tile RVT 78.9%, SLVT 14.1%; top RVT 82.5%, SLVT 0% (global route) | tile-route-2 (13e2e3c), cluster-route-1 (64f27f9), before recovery |
-| DRC and LVS | clean | tile clean; top DRC clean on 317 sampled windows, LVS 5 shorts (**miss**) | tile-signoff-1 (64f27f9), cluster-signoff-2 (after 210d387) |
+| DRC and LVS | clean | tile clean (DRC on 36 of 120 windows); top of the first pass DRC clean on 317 sampled windows, LVS 5 shorts (**miss**) | tile-signoff-2; cluster-signoff-2 (after 210d387) |
 | Coverage of lines and branches | 90% | 100% and 100% at both levels | tile-signoff-1 (64f27f9), CI of 488d109 |
 | Mutants caught | 85%, 70% in control | tile 30 of 30, 19 of 20; top 29 of 30, 19 of 20 | bench of 488d109, top again in cluster-signoff-2 |
 
@@ -85,7 +85,7 @@ Keep `build/` as a link to a folder outside the checkout if you want results to 
 
 These are the misses and the work still to come, each with the record that gives its figure.
 
-- Neither tile of this pass is routed and signed off yet. The committed flow's tile (tile-route-4) meets setup and hold after global route as the flow estimates them; tile-route-3, before the credit inputs got their 300 ps budget, read setup -5.74 ps behind `drn_crd_in` and is in detailed routing (runs/tile_route.rst).
+- The tile misses setup by 15.45 ps on the reset input's path into the drain credit count, whose 150 ps capture budget is too short for it, and hold by 2.66 ps at SS on a credit input (tile-signoff-2). The committed flow's tile (tile-route-4) is still to be routed and signed off (runs/tile_route.rst).
 - The top's tree has 190 ps of skew after the tree at the slow corner, from gated branches that the tree builder balances against the free ones only through delay at the register tree's root. The tiles' own trunk aligns their registers with the top's (runs/cluster_route.rst).
 - The top's global route overflows where the stream's hop between chain stages 0 and 1 crosses PE 0, on which no layer gives a horizontal track (runs/vpe_cluster_congestion.png). The fix, horizontal room over the tiles or a chain stage region and pin order that keep the hop in the channel, is not built yet.
 - The first pass's top misses (cluster-signoff-2) stand until the top is routed again: LVS shorts from the stale tile LEF (now obstructed over the whole outline and checked equal between stages by `make tile-views-check`), one router marker at SRAM 2 (routing keep-outs added), slew, scan lockup setup and hold.
