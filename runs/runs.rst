@@ -52,7 +52,7 @@ The record named in the last column gives the cause and the fix wherever a run d
    cluster-only-4, aad4d1d+, vpe_cluster, sign-off --only rtl, , , , , , , signoff.rst
    scan-sim-top-2, 8c2e6ac, vpe_cluster, scan shift (routed netlist), , , , , , , checks.rst
    tile-place-6, fad1303, vpe_tile, placement (outline 94.176 x 112.860 um), +0.48, 0, , , , "6,010", tile_route.rst
-   tile-route-3, fad1303, vpe_tile, "clock tree, global route (detailed route running)", -5.74, -13.0, +4.82, 0, running, "6,395", tile_route.rst
+   tile-route-3, fad1303, vpe_tile, "routed (7 passes, 4 h 56 min on 8 threads)", -5.74, -13.0, +4.82, 0, 0, "6,395", tile_route.rst
    cluster-synth-2, fad1303, vpe_cluster, synthesis, , , , , , , cluster_route.rst
    cluster-place-6, fad1303+, vpe_cluster, placement (die 425.744 x 348.952 um), +62.4, 0, -7.0, , , , cluster_route.rst
    cluster-cts-2, fad1303+, vpe_cluster, clock tree (tree only), , , , , , , cluster_route.rst
@@ -64,6 +64,8 @@ The record named in the last column gives the cause and the fix wherever a run d
    grt-probe-2, fad1303+, vpe_cluster, "first global route, tile M6 obstruction and pins removed", , , , "20,000 edges (capped)", , , cluster_route.rst
    cluster-place-7, b9d900c+, vpe_cluster, "placement with chain stage fences (GPL-0305)", , , , , , , cluster_route.rst
    tile-route-4, 788eb1a, vpe_tile, "clock tree, global route (detailed route stopped)", +1.97, 0, +5.00, 0, running, "6,403", tile_route.rst
+   tile-signoff-2, ab4d328 (tile flow of fad1303), vpe_tile, sign-off (OPEN: slack), -15.45, -90.3, -2.66, 0, 0, "6,359.6", signoff.rst
+   cluster-grt-3, ab4d328, vpe_cluster, "global route with packed tile pins (running)", , , , "3,242 edges at iteration 5", , , cluster_route.rst
 
 Runs tile-place-6 and tile-route-3 give the flow's own figures (tile-route-3 after its global route), and the top's runs of this pass stopped at the tree or the global route, whose figures are in their record; a + after a commit marks a working copy after it.
 Run cluster-signoff-2 ran on a working copy after commit 210d387 (see its record), and its area is the top's own cells.

@@ -250,6 +250,19 @@ The global route of tile-route-3 needed 9 of its 30 extra iterations and ended w
     Total          1303259        415029           31.85%             0 /  0 /  0
     [INFO FLW-0009] Clock clk slack -5.740
 
+Detailed routing took 4 hours 56 minutes on eight threads and seven passes, more than twice tile-route-2's 1 hour 50 minutes, at 62% of a smaller core and beside other runs::
+
+    [INFO DRT-0199]   Number of violations = 14572.     first pass, 60 minutes
+    [INFO DRT-0199]   Number of violations = 2157.      about 100 minutes
+    [INFO DRT-0199]   Number of violations = 1306.
+    [INFO DRT-0199]   Number of violations = 55.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 30:45:28, elapsed time = 04:56:22, memory = 13459.05 (MB), peak = 15772.62 (MB)
+
+Its sign-off run is tile-signoff-2 (*Sign-off runs*), and its picture is ``runs/vpe_tile_routed.png``.
+
 Chain pins packed and credit budgets (tile-route-4, through global route)
 -------------------------------------------------------------------------
 
