@@ -290,4 +290,6 @@ After five extra iterations its report holds 3,242 overflowed edges against clus
 
 The horizontal band across PE 0 is gone.
 What is left sits in the SRAM row between columns 1 and 2, below the clock, reset and APB pins, where the result, chain and forward buses of the middle stages meet the configuration bus, and in four vertical lines across PE 0 from the activation pins on the south edge.
+The later reports of the same route read 1,068 edges (total overflow 1,575) after ten iterations and 1,040 (1,515) after fifteen, so the route levels off near a thousand edges, and it was still running at iteration 18 when this record was written.
+The remaining overflow needs its own fix before this top can be routed in detail: room in the SRAM row's middle gap, where the column-2 feeder and the configuration bus sit, and a way for the activation bus to reach chain stage 0 along the west channel instead of over PE 0.
 
