@@ -50,7 +50,7 @@ TILE_VTR_ORFS = $(TILE_ROUTE_ORFS) NUM_CORES=$(VTR_THREADS) FLOW_VARIANT=vtr
 TILE_VTR_LIBS = $$(TC_NLDM_LIB_FILES)
 TILE_VTR_INPUTS = $(VTR_SCRIPT) mk/vtr.mk constraints/vpe_tile.sdc $(TILE_ROUTE_STAMPS)/vtr-parasitics.done
 .PHONY: tile-vtr
-tile-vtr: tile-vtr-parasitics
+tile-vtr: vtr-config-check tile-vtr-parasitics
 	@$(call run_stage,tile-vtr,$(TILE_ROUTE_STAMPS)/vtr.done,$(TILE_VTR_INPUTS),$(call vtr_run,$(TILE_VTR_ORFS),$(TILE_VTR_LOGS),$(TILE_VTR_RESULTS),$(TILE_ROUTE_RESULTS)/6_final.odb,constraints/vpe_tile.sdc,$(TILE_VTR_SIGNOFF),$(TILE_VTR_LIBS)),$(TILE_VTR_RESULTS)/6_final.gds)
 
 # The top's closed database
@@ -76,5 +76,13 @@ CLUSTER_VTR_ORFS = $(CLUSTER_ORFS) NUM_CORES=$(VTR_THREADS) FLOW_VARIANT=vtr TIL
 CLUSTER_VTR_LIBS = $$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $$(TILE_VIEWS)/vpe_tile_typical.lib
 CLUSTER_VTR_INPUTS = $(VTR_SCRIPT) mk/vtr.mk constraints/vpe_cluster.sdc $(CLUSTER_STAMPS)/vtr-parasitics
 .PHONY: cluster-vtr
-cluster-vtr: cluster-vtr-parasitics
+cluster-vtr: vtr-config-check cluster-vtr-parasitics
 	@$(call run_stage,cluster-vtr,$(CLUSTER_STAMPS)/vtr,$(CLUSTER_VTR_INPUTS),$(call vtr_run,$(CLUSTER_VTR_ORFS),$(CLUSTER_VTR_LOGS),$(CLUSTER_VTR_RESULTS),$(CLUSTER_WORK)/results/asap7/vpe_cluster/$(CLUSTER_VTR_SOURCE)/6_final.odb,constraints/vpe_cluster.sdc,$(CLUSTER_VTR_SIGNOFF),$(CLUSTER_VTR_LIBS)),$(CLUSTER_VTR_RESULTS)/6_final.gds)
+
+# Hold each vtr configuration to its level's
+# The command refuses a key set again over an include, so the vtr configurations are copies; this fails
+# on any key that has drifted from the level's configuration.
+.PHONY: vtr-config-check
+vtr-config-check:
+	python3 flow/scripts/vtr_config_check.py signoff/vpe_tile.toml signoff/vpe_tile_vtr.toml
+	python3 flow/scripts/vtr_config_check.py signoff/vpe_cluster.toml signoff/vpe_cluster_vtr.toml

@@ -238,3 +238,33 @@ This top is the check's bad input: it holds the misses that sign-off found throu
 The setup misses are the half-period paths from the top's scan lockup latches into PE 0's first scan flops, -329.1 ps at the slow corner against -194.6 ps through the tile's view, since flat timing follows each path to the tile's register through the tile's own tree.
 The worst hold miss in ``func`` at the slow corner runs from a tile's result register to the drain merge's entry (``u_pe0/datapath.res_data[88]`` to ``u_drain_merge/pe_buffer[0].slot[2].data[88]``), -47.9 ps flat against sign-off's -33.6 ps through the tile view on the same endpoint, 14.3 ps worse; at the fast corner it is a step of the chain (``u_chain2/head_data[108]`` to ``u_chain3/head_data[108]``, -35.3 ps flat, -34.8 ps through the views).
 In ``shift`` the worst hold miss is a scan step between drain-merge entries behind different clock gates (-22.3 ps at the fast corner).
+
+Vt recovery configurations
+--------------------------
+
+The sign-off command refuses a key set again over an included file, so ``signoff/vpe_tile_vtr.toml`` and ``signoff/vpe_cluster_vtr.toml`` are copies of the levels' configurations with their own files, frozen table and goals.
+``make vtr-config-check`` (``flow/scripts/vtr_config_check.py``, run ahead of ``tile-vtr`` and ``cluster-vtr``) fails on any other key that differs.
+It failed on the tile's copy as first written, which still held the credit inputs' 150 ps budget after the tile's configuration had given them 300 ps::
+
+    vtr_config_check: /tmp/old_vtr.toml differs from signoff/vpe_tile.toml in timing
+    vtr_config_check: FAIL
+
+Both copies now pass.
+
+Vt recovery trials (vtr-trial-1 to vtr-trial-3)
+-----------------------------------------------
+
+``flow/scripts/vt_recovery.tcl`` was tried before any routed database of this pass existed, with estimated parasitics in place of sign-off's and at most four threads.
+
+============== ============================== ======== ============ ====================== ==========================
+Run            Database                       Swaps    Rolled back  Leakage at TT (mW)     Slack
+============== ============================== ======== ============ ====================== ==========================
+vtr-trial-1    placed tile                    5,646    1,420        0.0388 to 0.0062       setup -14.23 ps unchanged
+vtr-trial-2    tile after the tree, make run  5,632    305          0.1168 to 0.0837       unchanged at both corners
+vtr-trial-3    placed top, LVT to RVT only    5,687    0            0.0096 to 0.0055       setup +62.4 to +24.3 ps
+============== ============================== ======== ============ ====================== ==========================
+
+In vtr-trial-2 the fresh func and shift sessions read the ECO's own figures and passed, a broken early result (setup -173.6 ps) failed the judge session, and the sign-off command's frozen check on a scratch copy of the tile configuration passed 18 of 18 items with 5,632 cells resized and nothing added, removed, moved or rerouted.
+Not run: the make targets on a routed database, sign-off's own parasitics, and sign-off on a recovered layout.
+The script counts cells by threshold itself, as ``flow/scripts/vt_share.tcl`` also does for ``make vt-share``, which judges the specification's mix.
+

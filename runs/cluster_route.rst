@@ -274,7 +274,7 @@ Global placement diverged after 910 iterations with every fence's overflow stuck
 The fences were taken out again.
 The hop is now to be kept at the channel's mouth from the tile's side: its chain pins, which the placer spreads over the upper 55% of the side edges (from 53 um up in tile-route-3), are to be packed into the top part of each side edge, so that the stages gather at the mouth without a fence.
 That changes the tile's pins and so waits for the tile's next build; ``flow/scripts/tile_pins.tcl`` now packs them into the upper 30 um of each side edge.
-Pin placement alone was run on tile-route-3's placement with the packed regions: every pin found a slot, and the tile's I/O nets grew from 35,543 um to 44,273 um of half-perimeter wire length, which the tile's next global route has to absorb.
+Pin placement alone was run on tile-route-3's placement with the packed regions (pin-probe-1): every pin found a slot, and the tile's I/O nets grew from 35,543 um to 44,273 um of half-perimeter wire length, which the tile's next global route has to absorb.
 
 Packed chain pins at the top (cluster-grt-3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -290,6 +290,6 @@ After five extra iterations its report holds 3,242 overflowed edges against clus
 
 The horizontal band across PE 0 is gone.
 What is left sits in the SRAM row between columns 1 and 2, below the clock, reset and APB pins, where the result, chain and forward buses of the middle stages meet the configuration bus, and in four vertical lines across PE 0 from the activation pins on the south edge.
-The later reports of the same route read 1,068 edges (total overflow 1,575) after ten iterations and 1,040 (1,515) after fifteen, so the route levels off near a thousand edges, and it was still running at iteration 18 when this record was written.
+The later reports of the same route read 1,068 edges (total overflow 1,575) after ten iterations and 1,040 (1,515) after fifteen, so the route levels off near a thousand edges, and it was stopped at iteration 18 at the end of the session.
 The remaining overflow needs its own fix before this top can be routed in detail: room in the SRAM row's middle gap, where the column-2 feeder and the configuration bus sit, and a way for the activation bus to reach chain stage 0 along the west channel instead of over PE 0.
 

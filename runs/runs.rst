@@ -65,7 +65,13 @@ The record named in the last column gives the cause and the fix wherever a run d
    cluster-place-7, b9d900c+, vpe_cluster, "placement with chain stage fences (GPL-0305)", , , , , , , cluster_route.rst
    tile-route-4, 788eb1a, vpe_tile, "clock tree, global route (detailed route stopped)", +1.97, 0, +5.00, 0, running, "6,403", tile_route.rst
    tile-signoff-2, ab4d328 (tile flow of fad1303), vpe_tile, sign-off (OPEN: slack), -15.45, -90.3, -2.66, 0, 0, "6,359.6", signoff.rst
-   cluster-grt-3, ab4d328, vpe_cluster, "global route with packed tile pins (running)", , , , "3,242 edges at iteration 5", , , cluster_route.rst
+   cluster-grt-3, ab4d328, vpe_cluster, "global route with packed tile pins (stopped at iteration 18)", , , , "1,040 edges at iteration 15", , , cluster_route.rst
+   tile-cts-7, fad1303+, vpe_tile, "clock tree, -balance_levels (tree only)", , , , , , , tile_route.rst
+   tile-cts-8, fad1303+, vpe_tile, "clock tree, sink clusters of 30 within 40 um (tree only)", , , , , , , tile_route.rst
+   pin-probe-1, 745ac78, vpe_tile, pin placement with packed chain pins, , , , , , , cluster_route.rst
+   vtr-trial-1, 1643535, vpe_tile, Vt recovery on the placed tile (estimated wires), , , , , , , checks.rst
+   vtr-trial-2, 1643535, vpe_tile, Vt recovery on the clock-tree tile (estimated wires), , , , , , , checks.rst
+   vtr-trial-3, 1643535, vpe_cluster, Vt recovery on the placed top (estimated wires), , , , , , , checks.rst
 
 Runs tile-place-6 and tile-route-3 give the flow's own figures (tile-route-3 after its global route), and the top's runs of this pass stopped at the tree or the global route, whose figures are in their record; a + after a commit marks a working copy after it.
 Run cluster-signoff-2 ran on a working copy after commit 210d387 (see its record), and its area is the top's own cells.

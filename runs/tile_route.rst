@@ -214,7 +214,7 @@ The 55 gates became 206, and each clone's branch spans about 20 x 30 um::
     [INFO CTS-0011]  Clock net "clk_regs" for registers has 2308 sinks.
 
 The tree is built from BUFx4, BUFx8 and BUFx12 at SLVT, and the tree builder chose BUFx8 for all but 24 of its buffers.
-Two other builds on the same placement gave no better tree, one with ``-balance_levels`` (51.0 ps of skew by the tree builder's report) and one with sink clusters of up to 30 within 40 um (49.2 ps).
+Two other builds on the same placement gave no better tree, one with ``-balance_levels`` (tile-cts-7, 51.0 ps of skew by the tree builder's report) and one with sink clusters of up to 30 within 40 um (tile-cts-8, 49.2 ps).
 The project's clock report reads the tree after repair (``make clock-report`` on 4_cts.odb, wires estimated from placement, arrivals with sign-off's BUFx2 on ``clk``)::
 
     clock_report: clk slow arrival min 217.12 mean 229.79 max 242.94 ps

@@ -78,9 +78,9 @@ reason = "no tile register field is wider than 14 bits, so the upper bits of the
 
 # Port budgets
 # A path between the tile and the top is split into 250 ps of launch, the top's share and a capture
-# budget, with 35 ps of uncertainty (specification, Timing budgets). Chain and operand inputs get 300 ps
-# of capture and arrive at the period less 335 ps; the other inputs get 150 ps and arrive at the period
-# less 185 ps. Outputs leave the period less 285 ps for the top. Every input arrives at least 20 ps after
+# budget, with 35 ps of uncertainty (specification, Timing budgets). Chain, operand and credit inputs get
+# 300 ps of capture and arrive at the period less 335 ps; configuration and reset get 150 ps and arrive
+# at the period less 185 ps. Outputs leave the period less 285 ps for the top. Every input arrives at least 20 ps after
 # the mean clock arrival, and every output holds at least 20 ps after it.
 [[timing.port]]
 name = "scan_en"
@@ -101,27 +101,6 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [-0.020, 4.715]
 load_ff = 5.0
-against = "mean"
-
-[[timing.port]]
-name = "fwd_crd_in_valid"
-modes = ["func"]
-input_ns = [0.020, 0.991]
-driver = "BUFx2_ASAP7_75t_R"
-against = "mean"
-
-[[timing.port]]
-name = "fwd_crd_in_src*"
-modes = ["func"]
-input_ns = [0.020, 0.991]
-driver = "BUFx2_ASAP7_75t_R"
-against = "mean"
-
-[[timing.port]]
-name = "drn_crd_in"
-modes = ["func"]
-input_ns = [0.020, 0.991]
-driver = "BUFx2_ASAP7_75t_R"
 against = "mean"
 
 [[timing.port]]
