@@ -64,7 +64,7 @@ You need these tools on the path, as installed on the project's machines: `signo
 | `make tile-vtr`, `make cluster-vtr` | Vt recovery ECO on each level's routed database, as the `vtr` variant with its GDS |
 | `make unit-pictures`, `make congestion-map` | Placement pictures coloured by unit, and the global router's overflow over a database |
 
-`make ci` took 25 minutes 35 seconds from a clean clone of commit 17b23ab with an empty `HOME` (exit 0), beside a tile's detailed route on eight threads; on an otherwise quiet machine it took 18 minutes 37 seconds (commit cff07f8).
+`make ci` took 18 minutes 21 seconds from a clean clone of commit d5f0398 with an empty `HOME` (exit 0), on an otherwise quiet machine. The later commits add the Vt configuration check, which CI does not run, and change run records.
 `make signoff` takes several hours, most of it in detailed routing (1 hour 50 minutes for the tile on eight threads).
 Each flow stage is redone when the content of its inputs changes, so a fresh checkout rebuilds every result from committed files.
 Keep `build/` as a link to a folder outside the checkout if you want results to survive a new checkout.
