@@ -137,6 +137,13 @@ repair_clock_nets -max_wire_length 60
 detailed_placement
 puts "cluster_cts: trunk of [llength $tile_sinks] tile clock pins built"
 
+# Balance the leaves
+# The tree builder leaves the clock gates' inputs 424 to 632 ps apart at the slow corner (cluster-cts-6),
+# which sets the top's skew, so every early group of registers is padded to the late ones. It runs after
+# the SRAMs are hung and the clock nets repaired, since each of those moved some groups by 30 to 90 ps.
+source [file join [file dirname [info script]] clock_balance.tcl]
+detailed_placement
+
 # Read the clock arrivals
 # Each arrival is the late one at the slow corner. A tile's registers see its pin's arrival plus the
 # slow view's latest clock tree path.

@@ -34,9 +34,11 @@ define_pdn_grid -macro -cells vpe_tile -name tile -voltage_domains CORE
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Reach the SRAMs' M4 pins through M5 and M6 over the macro
+# M6 is the only layer on which the SRAM row's buses can cross an SRAM, so its straps there take half
+# the channels' pitch and leave a tenth of the layer to power instead of a fifth.
 define_pdn_grid -macro -cells fakeram_256x128 -name sram -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.504
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}

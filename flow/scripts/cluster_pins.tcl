@@ -73,17 +73,20 @@ set drain_start [expr {($row_low + $row_high - $drain_span) / 2}]
 set last [cluster_pin_row $drain east M4 $drain_start 12]
 puts [format "cluster_pins: drain, %d pins on the east edge from y %.3f to %.3f" [llength $drain] $drain_start $last]
 
-# Scan at the mouth of the west channel
-# The chains enter PE 0 on its west edge and leave PE 7 on its west edge, both along the west channel.
+# Scan and activation at the foot of the west channel
+# Chain stage 0 and PE 0's chain inputs sit in the west channel, and PE 7's scan outputs come down it.
+# With the activation pins under PE 0 (cluster-grt-3), the global router took the bus straight up over
+# the tile on M7 and overflowed there, so both groups now start at the die's corner and the activation
+# pins take every M5 track.
 set scan [concat scan_en [cluster_bits scan_in 9] [cluster_bits scan_out 9]]
-set last [cluster_pin_row $scan south M5 1.0 8]
-puts [format "cluster_pins: scan, %d pins on the south edge from x 1.0 to %.3f" [llength $scan] $last]
-
-# Activation under PE 0, next to the west channel
-# Chain stage 0 sits in the west channel beside PE 0, so the stream enters at the south-west corner.
+set last [cluster_pin_row $scan south M5 0.6 2]
+puts [format "cluster_pins: scan, %d pins on the south edge from x 0.6 to %.3f" [llength $scan] $last]
 set activation [concat act_valid act_ready [cluster_bits act_data 128]]
-set start [expr {[lindex $tile_left 0] + 1.0}]
-set last [cluster_pin_row $activation south M5 $start 8]
+set start [expr {$last + 0.2}]
+set last [cluster_pin_row $activation south M5 $start 1]
+if {$last > [lindex $tile_left 0]} {
+  error "cluster_pins: activation pins end at x $last, past the west channel"
+}
 puts [format "cluster_pins: activation, %d pins on the south edge from x %.3f to %.3f" [llength $activation] $start $last]
 
 # Clocks and resets at the mouth of the middle channel
