@@ -119,5 +119,15 @@ Test names are runs of the cluster testbench.
      - serious
      - A scripted ECO stage on the routed tile (``make tile-eco``) reads sign-off's own parasitics and the SDC as sign-off reads it, and swaps thresholds in place: capturing registers of setup paths to SLVT, cells of setup paths faster and of hold paths slower, each swap kept only where the other check keeps its margin. It adds, moves and reroutes nothing. Repair with new cells and a local reroute stays available behind ``ECO_REROUTE=1``.
      - the ECO's trial on tile-route-3 (sign-off's slack check: setup +0.29 ps, hold +1.56 ps); tile-eco-1 on tile-route-4 (57 cells swapped) and tile-signoff-3: SIGNOFF PASS, setup +5.83 ps, hold +0.57 ps
+   * - DR-22
+     - The top's tree builder left the 372 gate clones' inputs 424 to 632 ps apart at the slow corner, on the 55 leaves of its gate tree, while the registers below each gate arrived within 10 ps of each other; the top's registers spread over 504 to 713 ps, and the tree stage's repair added 6,556 hold buffers (cluster-cts-6).
+     - serious
+     - After the SRAMs are hung and the tiles' trunk is built, every early group of registers is padded with small buffers, ahead of its gate inputs or clock pins, to the 99th percentile of the arrivals (``flow/scripts/clock_balance.tcl``).
+     - cluster-cts-8: 621 to 664 ps at SS and 350 to 383 ps at FF over the top's registers, 2,744 hold buffers; the top's next sign-off run (clocks)
+   * - DR-23
+     - The top's global route levelled off near a thousand overflowed edges (cluster-grt-3): the activation bus went up over PE 0 on M7 from its pins under the tile, and the SRAM row's buses, about 1,360 nets across SRAM 5, cross an SRAM on M6 alone.
+     - serious
+     - The activation pins sit at the foot of the west channel, the M6 straps over each SRAM take twice the channels' pitch, and the global router keeps 95% of M6 and M7, on which no cell or macro has a signal pin.
+     - cluster-grt-5: no overflow after 25 extra iterations
 
 While a row's test or run fails, it is listed as a miss in ``tb/pending`` or ``signoff/pending``.

@@ -500,9 +500,10 @@ The SRAMs' clock pins hang on the register tree beside their bank registers, not
 The tile's tree is built from BUFx12 at SLVT, and its 55 clock gates are ICGx2 at SLVT.
 The 5% derates act on the whole insertion delay, and at the slow corner they take about a tenth of the latency of both the reference register and the capturing register out of the sum of an input port's setup and hold slack.
 With RVT buffers and ICGx1 gates the tree had 270 to 376 ps of insertion at the slow corner and the input ports could not meet both checks, while the SLVT tree has 180 to 242 ps (runs tile-cts-3 and tile-cts-5).
-The top's tree is built from BUFx12 at LVT.
-The tree builder balances each tile's clock pin by the insertion delay of the tile's timing view (about 230 ps at the slow corner), so the tiles' registers and the top's see about the same clock.
+The top's tree is built from BUFx4, BUFx8 and BUFx12 at LVT, with each RTL clock gate cloned per group of about 32 registers as in the tile.
 The SRAMs' clock pins leave the clock net before the tree is built and go onto the nearest leaf of the ungated register tree afterwards, because the feeders' data registers sit behind clock gates and the SRAM latches its inputs on every edge.
+The tiles' clock pins get a trunk of their own from the south pin, with the same path length to every tile.
+Each early group of the top's registers, the registers behind one leaf of the tree builder's gate tree or on one free leaf, is then padded with small buffers to the late ones, and the tiles' trunk is aligned by delay so that the tiles' registers, counted with the insertion delay of the tile's timing view (about 205 ps at the slow corner), arrive with the mean of the top's.
 
 Setup is judged at SS, 0.63 V, 100 C with maximum RC, and hold at FF, 0.77 V, 0 C with minimum RC, with 5% OCV on cells and nets.
 Setup holds at FF as well.

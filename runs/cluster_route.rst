@@ -293,3 +293,78 @@ What is left sits in the SRAM row between columns 1 and 2, below the clock, rese
 The later reports of the same route read 1,068 edges (total overflow 1,575) after ten iterations and 1,040 (1,515) after fifteen, so the route levels off near a thousand edges, and it was stopped at iteration 18 at the end of the session.
 The remaining overflow needs its own fix before this top can be routed in detail: room in the SRAM row's middle gap, where the column-2 feeder and the configuration bus sit, and a way for the activation bus to reach chain stage 0 along the west channel instead of over PE 0.
 
+Third pass: pins, SRAM straps, layer capacity and a balanced tree (cluster-place-8 to cluster-route-2)
+------------------------------------------------------------------------------------------------------
+
+The top was built again from synthesis (commit 6f0ea01) against the closed tile's views (tile-vtr-3, whose LEF equals tile-route-4's global-route LEF), with three changes for the overflow of cluster-grt-3 and one for the tree.
+
+The activation pins moved from under PE 0 to the foot of the west channel (x 2.56 to 8.80 um, one M5 track apart, after the scan pins at x 0.6 to 2.4 um).
+Under PE 0 the global router had taken the bus straight up over the tile on M7, the four vertical lines of ``runs/vpe_cluster_congestion_packed.png``, while chain stage 0 sits in the west channel.
+
+The SRAM row's buses cross each SRAM on M6 alone, since the SRAM obstructs M1 to M4.
+A count of the nets whose pins lie on both sides of a line through each SRAM, on the tree of cluster-cts-6, gave 1,363 nets across SRAM 5 (528 of them the drain merge's heads of PEs 0, 1, 6 and 7 on their way to the drain pins, 268 repeater nets, 129 of the configuration bus, 115 of the chain) and 1,167 across SRAM 1, against about 1,720 horizontal tracks through that column with the M6 straps at 4.32 um and 15% of M4 to M7 held back.
+The M6 straps over each SRAM now take twice that pitch, and M6 and M7 keep 95% of their tracks for the global router, since no cell or macro has a signal pin on either (``cluster_route_setup.tcl``); this gives the column about 1,970 tracks.
+
+Placement (cluster-place-8) met setup with +9.5 ps at the slow corner, with the same 491 SRAM inputs under hold by up to 6.9 ps before the tree as cluster-place-6, and its routability estimate fell from 1.218 (first pass) to 1.146.
+
+Balanced leaves
+~~~~~~~~~~~~~~~
+
+The tree of cluster-cts-5's settings on this placement (cluster-cts-6) reads, at the slow corner on placement wires, 504 to 713 ps over the top's 13,309 registers.
+Reading every register's arrival together with its clock gate's showed where the spread sits::
+
+    free registers     1,035   517 to 635 ps
+    gated registers   12,282   504 to 713 ps
+    gate clone inputs    372   424 to 632 ps, on 55 leaves of the tree builder's macro tree
+    below a gate               76 to 107 ps, at most 10 ps apart under one gate
+
+The gated branches themselves are even, and the tree builder leaves its macro tree's leaves about 200 ps apart, some behind its own delay buffers.
+``flow/scripts/clock_balance.tcl`` now pads every early group (the registers behind one macro-tree leaf, or on one free leaf) with a chain of small buffers ahead of the group's gate inputs or clock pins, towards the 99th percentile of the arrivals, in rounds that measure the delay a buffer gives.
+A first trial ran it straight after the tree (cluster-cts-7): hanging the SRAMs on their leaves and repairing the long clock nets of the tiles' trunk afterwards moved some groups by 30 to 90 ps, and the tree ended at 545 to 683 ps, with more hold buffers than before.
+It now runs after both (cluster-cts-8), and added 956 buffers in four rounds::
+
+    clock_balance: round 0, 181 groups of 13309 registers, group means 439.2 to 645.9 ps, target 644.7 ps
+    clock_balance: round 0 padded 179 groups with 665 buffers, 27.5 ps a buffer
+    clock_balance: round 1 padded 162 groups with 263 buffers, 25.3 ps a buffer
+    clock_balance: 956 buffers, group means 625.8 to 658.3 ps
+
+============================ ================= ================= =================
+Tree stage                   cluster-cts-6     cluster-cts-7     cluster-cts-8
+============================ ================= ================= =================
+Top registers, SS            504 to 713 ps     545 to 684 ps     621 to 664 ps
+Top registers, FF            not read          319 to 400 ps     350 to 383 ps
+Balance buffers              0                 475               956
+Hold before repair, FF       -149.0 ps         -100.1 ps         -61.4 ps
+Hold TNS before repair       -52,536 ps        -63,302 ps        -15,965 ps
+Hold buffers                 6,556             7,503             2,744
+Setup after repair, SS       -11.6 ps          -23.2 ps          -21.3 ps
+============================ ================= ================= =================
+
+The arrivals are the project's reading of each tree stage's database before repair (a run of the same stage stopped before repair, ``CLUSTER_CTS_TREE_ONLY=1``), with wires estimated from placement, and the hold and setup figures are the flow's own in the stage that went on to repair.
+The setup miss left in each is ``scan_out[2]`` in func, whose path leaves PE 7's chain-out edge in the upper row and runs down the west channel to the pin (150 ps of the period outside).
+The tiles' registers are aligned with the mean of the top's by the trunk's own delay buffers, as before (642.8 against 639.1 ps in cluster-cts-8).
+In the project's reading of cluster-cts-8's tree (1,108 endpoints under 0 at FF), the hold misses left are at the fill and activation inputs (255 and 174 endpoints, whose minimum input delay is 0), on scan shift paths in the drain merge (206) and at the SRAMs' data inputs behind the feeders' gates (165), where cluster-cts-7 had 939.
+
+Global route
+~~~~~~~~~~~~
+
+Global route of cluster-cts-8's tree (cluster-grt-5) removed its overflow in 25 extra iterations and 32.5 minutes, where cluster-grt-3 levelled off near a thousand edges::
+
+    iteration     5      10      15      20      25
+    cluster-grt-3  3,242   1,068   1,040   (stopped at 18)
+    cluster-grt-5    344      69      12       3       0
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              903095        159978           17.71%             0 /  0 /  0
+    M3             1548000        300807           19.43%             0 /  0 /  0
+    M4             1490932        304093           20.40%             0 /  0 /  0
+    M5             1466170        241671           16.48%             0 /  0 /  0
+    M6             1313527        369393           28.12%             0 /  0 /  0
+    M7             1338421         54402            4.06%             0 /  0 /  0
+    Total          8060145       1430344           17.75%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 920368 um
+
+The vertical lines over PE 0 are gone, and the last edges to clear sat at the mouth of the middle channel between the SRAM row and the upper tile row (x 218 to 221 um), where chain stage 6, the configuration bus and the result buses meet.
+cluster-grt-4, on cluster-cts-7's tree with its 7,503 hold buffers, read 344, 86 and 19 edges at the same iterations before it was stopped for the next tree.
+The flow's repair on global-route wires then added 475 buffers for slew and capacitance and found 1,034 hold endpoints under its 5 ps margin, of which it left one scan shift path in the feeders at -22.8 ps (``RSZ-0064``); the stage took 70 minutes.
+Read by the project on the saved database, with wires from the route guides, setup is -10.92 ps (TNS -134.5 ps) into the drain merge's output queue from the merged heads, and hold -8.48 ps (TNS -9.2 ps).

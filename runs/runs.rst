@@ -84,7 +84,15 @@ The record named in the last column gives the cause and the fix wherever a run d
    tile-vtr-3, 941dd6f, vpe_tile, "Vt recovery on tile-eco-1 (7,809 swaps, leakage -27.9%)", +5.14, 0, +0.42, 0, , , checks.rst
    tile-vtr-signoff-1, d236784 (tile-vtr-3), vpe_tile, sign-off of the vtr variant (PASS), +5.83, 0, +0.57, 0, 0, "6,365.7", signoff.rst
    scan-sim-tile-2, cd9da07, vpe_tile, "scan shift (netlist of tile-signoff-3), pass", , , , , , , checks.rst
+   tile-vtr-4, 3ef2efa, vpe_tile, "Vt recovery rerun after a comment edit (views identical to tile-vtr-3's)", , , , , , , 
+   cluster-place-8, 6f0ea01, vpe_cluster, "placement, activation pins at the west channel", +9.5, 0, -6.9, , , not read, cluster_route.rst
+   cluster-cts-6, 6f0ea01 (tree before balancing), vpe_cluster, "clock tree, tree builder alone", -11.6, -11.6, +2.7, , , not read, cluster_route.rst
+   cluster-cts-7, 6f0ea01 (balancing before the trunk), vpe_cluster, "clock tree, leaves balanced before the SRAMs and trunk", -23.2, -23.2, +0.7, , , not read, cluster_route.rst
+   cluster-cts-8, 6f0ea01, vpe_cluster, "clock tree, leaves balanced after the trunk", -21.3, -21.3, +4.9, , , not read, cluster_route.rst
+   cluster-grt-4, 6f0ea01 (tree of cluster-cts-7), vpe_cluster, "global route (stopped at iteration 15 for the next tree)", , , , "19 edges at iteration 15", , , cluster_route.rst
+   cluster-grt-5, 6f0ea01, vpe_cluster, "global route with repair", -10.9, -134.5, -8.5, 0, , not read, cluster_route.rst
 
+Runs cluster-place-8 to cluster-cts-8 give the flow's own figures after each stage (after repair for the trees), and cluster-grt-5 the project's reading of the globally routed database with wires estimated from the route guides, over both corners; cluster-cts-6 and cluster-cts-7 went on to global route only until the next tree was ready. Run tile-vtr-4 repeated tile-vtr-3 on unchanged inputs but a comment, and wrote views identical byte for byte.
 The routed tile-route-4 row and the tile-eco rows give the ECO session's reading with sign-off's parasitics at SS (setup) and the worst corner (hold), and tile-eco-t1 the slack that repair reached before the session stopped.
 Runs tile-place-6 and tile-route-3 give the flow's own figures (tile-route-3 after its global route), and the top's runs of this pass stopped at the tree or the global route, whose figures are in their record; a + after a commit marks a working copy after it.
 Run cluster-signoff-2 ran on a working copy after commit 210d387 (see its record), and its area is the top's own cells.
