@@ -10,7 +10,7 @@ Each PE runs six hardware contexts that issue 16-lane INT8 dot products (reduced
 The PE tile gives **SIGNOFF PASS** at the specification's outline goal (tile-signoff-3 at commit cd9da07, runs/signoff.rst): 94.176 x 112.860 um (10,629 um2 against 10,650), setup +5.83 ps and hold +0.57 ps over SS, TT and FF in both modes, 27 checks passed, DRC, LVS, IR drop, gatesim, equivalence and mutants among them.
 It is the tile of the committed flow (tile-route-4) after the scripted timing ECO on the routed database (`make tile-eco`, tile-eco-1), which read sign-off's own parasitics and swapped 57 cells to another threshold in place, with nothing added, moved or rerouted (runs/tile_route.rst).
 The Vt recovery ECO on the signed-off tile (`make tile-vtr`, tile-vtr-3 at commit 941dd6f) swapped cells to higher thresholds in place, and its own sign-off configuration gives **SIGNOFF PASS** too (tile-vtr-signoff-1 at commit d236784, `signoff/vpe_tile_vtr.toml`, frozen against the closed tile): leakage on the workload at TT fell from 0.136 to 0.087 mW with setup and hold unchanged, and the tile's hand-off views are built from it (`make handoff-tile`).
-The top has been taken to its clock tree and global route at its new die, and is not routed (runs/cluster_route.rst): its tree has 190 ps of skew, and its global route levels off near a thousand overflowed edges, in the SRAM row between columns 1 and 2 and over PE 0.
+The top at its new die now passes global route with no overflow (cluster-grt-5 at commit 6f0ea01, runs/cluster_route.rst), after its activation pins moved to the foot of the west channel, the SRAMs' M6 straps were thinned and its leaves were balanced after the tree (621 to 664 ps over the top's registers at the slow corner, against 504 to 713 ps), and it is in detailed routing.
 The last full sign-off run of the top is the first pass's, at the earlier outline (cluster-signoff-2), and it says FAIL; every miss of the top is listed in `signoff/pending` with its figure.
 The RTL is frozen (see below).
 
@@ -31,7 +31,7 @@ The RTL is frozen (see below).
 | Tile outline | 10,650 um2 at most, height 1.2 x width | 94.176 x 112.860 um, 10,629 um2, 61.6% utilized (goal check passes) | tile-signoff-3 (cd9da07) |
 | Top die, channels | 148,800 um2 at most, channels of 10 um at most | 425.744 x 348.952 um, 148,563.6 um2, channels 9.808 um as drawn | cluster-place-6, after commit fad1303 |
 | Tile clock skew, slow corner | 58.8 ps at port registers (aim 30 ps over every register) | 31.3 ps over every register, 15.5 ps at port registers, clock-pin slew 25.6 ps at TT | tile-signoff-3 (cd9da07) |
-| Top clock skew, slow corner | 58.8 ps at port registers (aim 50 ps) | 190.4 ps over the top's registers after the tree (**miss**) | cluster-cts-5, before commit 4ebf26c |
+| Top clock skew, slow corner | 58.8 ps at port registers (aim 50 ps) | 43 ps over the top's registers after the tree (621 to 664 ps, placement wires); not yet read by sign-off | cluster-cts-8, commit 6f0ea01 |
 | Vt mix per level | RVT 30% or more, SLVT 35% or less | tile RVT 90.07%, SLVT 6.30% after recovery (`make vt-share`); top RVT 82.5%, SLVT 0% (global route, before recovery) | tile-vtr-3 (941dd6f); cluster-route-1 (64f27f9) |
 | Tile leakage, workload at TT | recovered by the Vt ECO | 0.1357 mW closed, 0.0871 mW recovered (-35.8%); total power 9.95 to 9.80 mW | tile-signoff-3 (cd9da07), tile-vtr-signoff-1 (d236784) |
 | DRC and LVS | clean | tile clean (DRC on 36 of 120 windows); top of the first pass DRC clean on 317 sampled windows, LVS 5 shorts (**miss**) | tile-signoff-3 (cd9da07); cluster-signoff-2 (after 210d387) |
@@ -67,7 +67,7 @@ You need these tools on the path, as installed on the project's machines: `signo
 | `make handoff` | Collects each level's hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, Vt-share report) into `build/handoff` with a manifest, after `make signoff` |
 | `make unit-pictures`, `make congestion-map` | Placement pictures coloured by unit, and the global router's overflow over a database |
 
-`make ci` took 15 minutes 40 seconds from a clean clone of commit 3ef2efa with an empty `HOME` (exit 0), on an otherwise quiet machine, and 19 minutes 38 seconds for d236784 beside a sign-off run of the tile.
+`make ci` took 15 minutes 40 seconds from a clean clone of commit 3ef2efa with an empty `HOME` (exit 0), on an otherwise quiet machine. For commit bb8fbc7 it passed in 54 minutes 26 seconds, run at low priority beside the top's detailed route on 14 threads.
 `make signoff` takes many hours, most of it in detailed routing (3 hours 18 minutes for the tile on twelve threads, tile-route-4, tile flow of 788eb1a), and a full sign-off run of the tile takes about 40 minutes on six jobs (tile-signoff-3, cd9da07).
 Each flow stage is redone when the content of its inputs changes, so a fresh checkout rebuilds every result from committed files.
 Keep `build/` as a link to a folder outside the checkout if you want results to survive a new checkout.
@@ -90,8 +90,8 @@ These are the misses and the work still to come, each with the record that gives
 
 - The tile is signed off with thin margins on its input ports: setup +5.83 ps on the reset input, whose 150 ps capture budget the flow alone did not meet (-17.08 ps before the ECO), and hold +0.57 ps at FF on a scan input. Giving the reset input the 300 ps of the chain inputs is the fix at the cause; it changes the SDC, which every stage of the tile reads, so it waits for the next build of the tile. Flat timing with the top, where a block's hold reads 4 to 6 ps worse, is not run.
 - Detailed routing of the tile takes 3 hours 18 minutes on twelve threads (33.8 CPU hours, pin access alone 40 CPU minutes, 13 to 19 GB), so `make signoff` from a clean checkout cannot end within 6 hours on this machine once the top's route is added; it has not been run end to end.
-- The top's tree has 190 ps of skew after the tree at the slow corner, from gated branches that the tree builder balances against the free ones only through delay at the register tree's root. The tiles' own trunk aligns their registers with the top's (runs/cluster_route.rst).
-- The top's global route overflows where the stream's hop between chain stages 0 and 1 crosses PE 0, on which no layer gives a horizontal track (runs/vpe_cluster_congestion.png). The fix, horizontal room over the tiles or a chain stage region and pin order that keep the hop in the channel, is not built yet.
+- The top's tree is balanced by padding early groups of registers (cluster-cts-8, DR-22), 43 ps over the top's registers at the slow corner on placement wires; sign-off's clock check has not read it yet, and the padding adds 956 buffers and about 120 ps of insertion.
+- The top's global route has no overflow (cluster-grt-5, DR-23), with setup -10.92 ps into the drain merge's output queue and hold -8.48 ps in the project's reading on route-guide wires, and one scan shift path that the flow's repair left at -22.8 ps. Its detailed route and sign-off are not done.
 - The first pass's top misses (cluster-signoff-2) stand until the top is routed again: LVS shorts from the stale tile LEF (now obstructed over the whole outline and checked equal between stages by `make tile-views-check`), one router marker at SRAM 2 (routing keep-outs added), slew, scan lockup setup and hold.
 - Flat timing and the scan shift simulation have not been run on this pass's layouts.
 - Vt recovery is done and signed off at the tile only; the top's (`make cluster-vtr`, `signoff/vpe_cluster_vtr.toml`) waits for a routed top. The recovery chooses its swaps in func mode and keeps 17 ps of setup there, because the shift mode's port reference arrives 6.3 ps earlier on the tile; this offset was measured on the tile and is not derived for the top. The Vt-mix goals cannot be given to the sign-off command, which has no figure per threshold, so `make vt-share` judges them.
