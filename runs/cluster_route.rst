@@ -368,3 +368,23 @@ The vertical lines over PE 0 are gone, and the last edges to clear sat at the mo
 cluster-grt-4, on cluster-cts-7's tree with its 7,503 hold buffers, read 344, 86 and 19 edges at the same iterations before it was stopped for the next tree.
 The flow's repair on global-route wires then added 475 buffers for slew and capacitance and found 1,034 hold endpoints under its 5 ps margin, of which it left one scan shift path in the feeders at -22.8 ps (``RSZ-0064``); the stage took 70 minutes.
 Read by the project on the saved database, with wires from the route guides, setup is -10.92 ps (TNS -134.5 ps) into the drain merge's output queue from the merged heads, and hold -8.48 ps (TNS -9.2 ps).
+
+Detailed route (cluster-route-2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing of cluster-grt-5's database ran on fourteen threads (commit 6f0ea01, tile views of tile-vtr-4) and ended with no marker after five passes, in 3 hours 30 minutes and 41.4 CPU hours, against 3 hours 32 minutes and one marker left for cluster-route-1::
+
+    [INFO DRT-0199]   Number of violations = 25540.     first pass, 52 min
+    [INFO DRT-0199]   Number of violations = 4277.      70 min
+    [INFO DRT-0199]   Number of violations = 3367.      44 min
+    [INFO DRT-0199]   Number of violations = 134.       34 min
+    [INFO DRT-0199]   Number of violations = 7.         10 min
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 41:21:52, elapsed time = 03:30:35, memory = 17367.73 (MB), peak = 22340.45 (MB)
+
+The first pass ran beside a CI run at low priority.
+Fill, the final report and the GDS merge with the closed tile's layout followed (``make cluster-route``, 226 minutes in all).
+
+.. image:: vpe_cluster_routed.png
+
+Not run on this route yet: sign-off's parasitics and its full run, the timing ECO on the routed top, flat timing, the scan shift simulation and the Vt recovery. No timing figure of the routed top is read yet.

@@ -4,13 +4,13 @@ Sonorant-VPE is the stream-triggered vector PE cluster of a CGRA inference accel
 Eight hardened PE tiles (`vpe_tile`) sit in a top level (`vpe_cluster`) with one 256 x 128 operand SRAM per PE, a bank feeder per SRAM, an activation and result chain, a drain merge, a fill distribution bus and a 32-bit APB configuration port.
 Each PE runs six hardware contexts that issue 16-lane INT8 dot products (reduced to saturating INT32) and elementwise add, max and ReLU.
 
-![Routed cluster top of the first pass, at the earlier outline](runs/vpe_cluster_routed.png)
+![Routed cluster top at the outline goal (cluster-route-2)](runs/vpe_cluster_routed.png)
 
 **Status: the tile is signed off; the top is not.**
 The PE tile gives **SIGNOFF PASS** at the specification's outline goal (tile-signoff-3 at commit cd9da07, runs/signoff.rst): 94.176 x 112.860 um (10,629 um2 against 10,650), setup +5.83 ps and hold +0.57 ps over SS, TT and FF in both modes, 27 checks passed, DRC, LVS, IR drop, gatesim, equivalence and mutants among them.
 It is the tile of the committed flow (tile-route-4) after the scripted timing ECO on the routed database (`make tile-eco`, tile-eco-1), which read sign-off's own parasitics and swapped 57 cells to another threshold in place, with nothing added, moved or rerouted (runs/tile_route.rst).
 The Vt recovery ECO on the signed-off tile (`make tile-vtr`, tile-vtr-3 at commit 941dd6f) swapped cells to higher thresholds in place, and its own sign-off configuration gives **SIGNOFF PASS** too (tile-vtr-signoff-1 at commit d236784, `signoff/vpe_tile_vtr.toml`, frozen against the closed tile): leakage on the workload at TT fell from 0.136 to 0.087 mW with setup and hold unchanged, and the tile's hand-off views are built from it (`make handoff-tile`).
-The top at its new die now passes global route with no overflow (cluster-grt-5 at commit 6f0ea01, runs/cluster_route.rst), after its activation pins moved to the foot of the west channel, the SRAMs' M6 straps were thinned and its leaves were balanced after the tree (621 to 664 ps over the top's registers at the slow corner, against 504 to 713 ps), and it is in detailed routing.
+The top at its new die now passes global route with no overflow (cluster-grt-5 at commit 6f0ea01, runs/cluster_route.rst), after its activation pins moved to the foot of the west channel, the SRAMs' M6 straps were thinned and its leaves were balanced after the tree (621 to 664 ps over the top's registers at the slow corner, against 504 to 713 ps). Its detailed route (cluster-route-2) ended with no router marker in 3 hours 31 minutes on 14 threads; its sign-off run has not been made yet.
 The last full sign-off run of the top is the first pass's, at the earlier outline (cluster-signoff-2), and it says FAIL; every miss of the top is listed in `signoff/pending` with its figure.
 The RTL is frozen (see below).
 
@@ -91,7 +91,7 @@ These are the misses and the work still to come, each with the record that gives
 - The tile is signed off with thin margins on its input ports: setup +5.83 ps on the reset input, whose 150 ps capture budget the flow alone did not meet (-17.08 ps before the ECO), and hold +0.57 ps at FF on a scan input. Giving the reset input the 300 ps of the chain inputs is the fix at the cause; it changes the SDC, which every stage of the tile reads, so it waits for the next build of the tile. Flat timing with the top, where a block's hold reads 4 to 6 ps worse, is not run.
 - Detailed routing of the tile takes 3 hours 18 minutes on twelve threads (33.8 CPU hours, pin access alone 40 CPU minutes, 13 to 19 GB), so `make signoff` from a clean checkout cannot end within 6 hours on this machine once the top's route is added; it has not been run end to end.
 - The top's tree is balanced by padding early groups of registers (cluster-cts-8, DR-22), 43 ps over the top's registers at the slow corner on placement wires; sign-off's clock check has not read it yet, and the padding adds 956 buffers and about 120 ps of insertion.
-- The top's global route has no overflow (cluster-grt-5, DR-23), with setup -10.92 ps into the drain merge's output queue and hold -8.48 ps in the project's reading on route-guide wires, and one scan shift path that the flow's repair left at -22.8 ps. Its detailed route and sign-off are not done.
+- The top's global route has no overflow (cluster-grt-5, DR-23), with setup -10.92 ps into the drain merge's output queue and hold -8.48 ps in the project's reading on route-guide wires, and one scan shift path that the flow's repair left at -22.8 ps. Its detailed route ended with no router marker (cluster-route-2); sign-off, the timing ECO, flat timing, the scan simulation and the Vt recovery of the routed top are not run.
 - The first pass's top misses (cluster-signoff-2) stand until the top is routed again: LVS shorts from the stale tile LEF (now obstructed over the whole outline and checked equal between stages by `make tile-views-check`), one router marker at SRAM 2 (routing keep-outs added), slew, scan lockup setup and hold.
 - Flat timing and the scan shift simulation have not been run on this pass's layouts.
 - Vt recovery is done and signed off at the tile only; the top's (`make cluster-vtr`, `signoff/vpe_cluster_vtr.toml`) waits for a routed top. The recovery chooses its swaps in func mode and keeps 17 ps of setup there, because the shift mode's port reference arrives 6.3 ps earlier on the tile; this offset was measured on the tile and is not derived for the top. The Vt-mix goals cannot be given to the sign-off command, which has no figure per threshold, so `make vt-share` judges them.
