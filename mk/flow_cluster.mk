@@ -77,38 +77,45 @@ cluster-grt: cluster-cts
 cluster-route: cluster-grt
 	@$(call cluster_stage,route,$(CLUSTER_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,$(CLUSTER_RESULTS)/6_final.odb)
 
-# ECO on the routed top, then a fresh route of the eco variant
-# flow/scripts/cluster_eco.tcl names each edit and its reason, and writes the placed netlist without signal
-# wires, on the routed tile's master, as the eco variant's 4_cts.odb; the flow's own stages route it. The
-# script's last line must say done, since a dry run (CLUSTER_ECO_DRY) ends early without an error.
-# CLUSTER_ECO_HOLD_MARGIN is in ps: at 25 ps,
-# 13,795 endpoints were under the margin and repair added 13,409 hold buffers (its own count, 1,016, is
-# reset by each rolled-back insertion); 10 ps covers sign-off's reading through the tile views.
+# Timing ECO on the routed top
+# The tile's ECO script serves the top: it reads sign-off's parasitics of SS, TT and FF and the SDC as
+# sign-off reads it in func mode, and swaps thresholds in place (capturing registers of setup paths to a
+# faster twin, data cells faster for setup or slower for hold, each guarded by the other check's
+# margin). Nothing is added, moved or rerouted, so the eco variant keeps the routed top's wires; the
+# flow's final report and GDS stages go on from its 6_1_fill.odb. An earlier ECO that added cells and
+# routed the top again did not converge (runs/cluster_route.rst, cluster-eco-2 to cluster-eco-7).
+CLUSTER_ECO_THREADS ?= $(CLUSTER_THREADS)
+CLUSTER_ECO_SIGNOFF = build/signoff/vpe_cluster_routed
+CLUSTER_ECO_PARASITICS_INPUTS = signoff/vpe_cluster.toml $(CLUSTER_STAMPS)/route
+CLUSTER_ECO_PARASITICS_RUN = signoff run signoff/vpe_cluster.toml -D flow_variant=base --only parasitics \
+  --out $(CLUSTER_ECO_SIGNOFF) -j 4
+.PHONY: cluster-eco-parasitics cluster-eco
+cluster-eco-parasitics: cluster-route
+	@$(call run_stage,cluster-eco-parasitics,$(CLUSTER_STAMPS)/eco-parasitics,$(CLUSTER_ECO_PARASITICS_INPUTS),$(CLUSTER_ECO_PARASITICS_RUN),$(CLUSTER_ECO_SIGNOFF)/parasitics/SS.spef)
+
+# The eco variant of the routed top
+# The typical libraries are named by the top's ORFS variables, which ORFS expands, so that they hold the
+# same flavours, the SRAM and the tile as the slow and fast ones. ORFS pipes the session through tee, so
+# the log's verdict decides, not the exit status.
 CLUSTER_ECO_RESULTS = $(CLUSTER_WORK)/results/asap7/vpe_cluster/eco
 CLUSTER_ECO_LOGS = $(CLUSTER_WORK)/logs/asap7/vpe_cluster/eco
-CLUSTER_ECO_HOLD_MARGIN ?= 10
-CLUSTER_ECO_INPUTS = $(CLUSTER_STAMPS)/route flow/scripts/cluster_eco.tcl flow/scripts/cluster_pin_place.tcl
-.PHONY: cluster-eco cluster-eco-grt cluster-eco-route
-cluster-eco: cluster-route
-	@mkdir -p $(CLUSTER_STAMPS); \
-	hash=$$( (cat $(CLUSTER_ECO_INPUTS); echo $(CLUSTER_ECO_HOLD_MARGIN)) | sha256sum | cut -c1-16); \
-	if [ -f $(CLUSTER_ECO_RESULTS)/4_cts.odb ] && [ "$$hash" = "$$(cat $(CLUSTER_STAMPS)/eco 2>/dev/null)" ]; then \
-	  echo "cluster-eco: inputs unchanged ($$hash), database kept"; \
-	else \
-	  echo "cluster-eco: inputs $$hash, running the ECO"; \
-	  rm -f $(CLUSTER_STAMPS)/eco; \
-	  $(CLUSTER_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/cluster_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    CLUSTER_ECO_IN=$(CLUSTER_RESULTS)/6_final.odb CLUSTER_ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
-	  && grep -q '^cluster_eco: done' $(CLUSTER_ECO_LOGS)/6_0_eco.log \
-	  && echo $$hash > $(CLUSTER_STAMPS)/eco; \
-	fi; \
-	test -f $(CLUSTER_STAMPS)/eco
-
-cluster-eco-grt: cluster-eco
-	@$(call cluster_stage,eco-grt,$(CLUSTER_STAMPS)/eco flow/scripts/cluster_route_setup.tcl,FLOW_VARIANT=eco do-5_1_grt,$(CLUSTER_ECO_RESULTS)/5_1_grt.odb)
-
-cluster-eco-route: cluster-eco-grt
-	@$(call cluster_stage,eco-route,$(CLUSTER_STAMPS)/eco-grt flow/scripts/cluster_layer_rc.tcl,FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,$(CLUSTER_ECO_RESULTS)/6_final.odb)
+CLUSTER_ECO_ORFS = $(CLUSTER_ORFS) NUM_CORES=$(CLUSTER_ECO_THREADS) FLOW_VARIANT=eco
+CLUSTER_ECO_INPUTS = $(TILE_ECO_SCRIPT) flow/scripts/pin_shapes.tcl mk/flow_cluster.mk constraints/vpe_cluster.sdc \
+  $(CLUSTER_STAMPS)/eco-parasitics
+CLUSTER_ECO_RUN = mkdir -p $(CLUSTER_ECO_RESULTS) $(CLUSTER_ECO_LOGS) \
+  && cp $(addprefix $(CLUSTER_RESULTS)/,1_2_yosys.v 1_synth.sdc) $(CLUSTER_ECO_RESULTS)/ \
+  && $(CLUSTER_ECO_ORFS) run RUN_SCRIPT=$(abspath $(TILE_ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco \
+    ECO_IN_DB=$(abspath $(CLUSTER_RESULTS)/6_final.odb) ECO_IN_SDC=$(abspath $(CLUSTER_RESULTS)/6_final.sdc) \
+    ECO_SDC=$(abspath constraints/vpe_cluster.sdc) \
+    ECO_SPEF_SLOW=$(abspath $(CLUSTER_ECO_SIGNOFF))/parasitics/SS.spef \
+    ECO_SPEF_FAST=$(abspath $(CLUSTER_ECO_SIGNOFF))/parasitics/FF.spef \
+    ECO_SPEF_TYPICAL=$(abspath $(CLUSTER_ECO_SIGNOFF))/parasitics/TT.spef \
+    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $$(TILE_VIEWS)/vpe_tile_typical.lib' \
+  && grep -q '^tile_eco: PASS$$' $(CLUSTER_ECO_LOGS)/6_0_eco.log \
+  && cp $(CLUSTER_ECO_RESULTS)/6_1_fill.sdc $(CLUSTER_ECO_RESULTS)/6_final.sdc \
+  && $(CLUSTER_ECO_ORFS) do-6_report do-gds
+cluster-eco: cluster-eco-parasitics
+	@$(call run_stage,cluster-eco,$(CLUSTER_STAMPS)/eco,$(CLUSTER_ECO_INPUTS),$(CLUSTER_ECO_RUN),$(CLUSTER_ECO_RESULTS)/6_final.gds)
 
 # Hold the placed database to the floorplan
 cluster-check-floorplan: cluster-place

@@ -66,9 +66,9 @@ tile-vtr: vtr-config-check tile-vtr-parasitics
 	@$(call run_stage,tile-vtr,$(TILE_ROUTE_STAMPS)/vtr.done,$(TILE_VTR_INPUTS),$(call vtr_run,$(TILE_VTR_ORFS),$(TILE_VTR_LOGS),$(TILE_VTR_RESULTS),$(TILE_ECO_RESULTS)/6_final.odb,constraints/vpe_tile.sdc,$(TILE_VTR_SIGNOFF),$(TILE_VTR_LIBS)),$(TILE_VTR_RESULTS)/6_final.gds)
 
 # The top's closed database
-# base is the routed top of cluster-route, and eco the variant of cluster-eco-route.
-CLUSTER_VTR_SOURCE ?= base
-CLUSTER_VTR_SOURCE_STAGE = $(if $(filter eco,$(CLUSTER_VTR_SOURCE)),eco-route,route)
+# eco is the variant of the top's timing ECO (make cluster-eco), and base the routed top of cluster-route.
+CLUSTER_VTR_SOURCE ?= eco
+CLUSTER_VTR_SOURCE_STAGE = $(if $(filter eco,$(CLUSTER_VTR_SOURCE)),eco,route)
 
 # Sign-off's parasitics of the closed top
 CLUSTER_VTR_SIGNOFF = build/signoff/vpe_cluster_closed

@@ -96,7 +96,7 @@ proc balance_pad {net_name count round} {
 # Pad every early group up to the target
 # The target is the 99th percentile of the registers' arrivals, so that a handful of late registers
 # does not set the insertion of all. The first round fills 70% of each gap at an assumed 24 ps a
-# buffer (25 to 30 ps measured in cluster-cts-6), and each later round pads the rest by whole buffers of
+# buffer (25 to 28 ps measured in cluster-cts-7 and cluster-cts-8), and each later round pads the rest by whole buffers of
 # the delay measured in the round before, where at least three quarters of one is missing. The rounds
 # stop when every group is within the tolerance or no gap is worth a buffer.
 set ::balance_master BUFx2_ASAP7_75t_R

@@ -56,14 +56,13 @@ You need these tools on the path, as installed on the project's machines: `signo
 | `make tile-vtr` | The Vt recovery ECO on the closed tile (`eco` variant), as the `vtr` variant with its GDS |
 | `make tile-closed-abstract` | LEF and one Liberty view a corner of the recovered tile, which the top is built on |
 | `make cluster-route` | The top through routing to GDS, with the recovered tile's views |
-| `make cluster-eco` | The scripted ECO on the routed top (lockup latches, clock buffers, slew and hold repair, the routed tile's LEF), written as the placed `eco` variant |
-| `make cluster-eco-grt`, `make cluster-eco-route` | The flow's global and detailed route, final report and GDS of the `eco` variant |
+| `make cluster-eco` | The timing ECO on the routed top, with sign-off's parasitics: threshold swaps in place (the tile's script), as the `eco` variant with its GDS |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, then the project's own checks |
 | `make xcheck` | Four-state simulation of the RTL from unknown flops through reset |
 | `make scan-sim` | Scan shift simulation through every chain of a stitched netlist |
 | `make flat-timing` | Flat timing of the top with all eight tiles, from both sign-off runs |
 | `make vt-share`, `make utilization`, `make clock-report` | Vt share, utilization and clock arrival of a database |
-| `make cluster-vtr` | Vt recovery ECO on the top's routed database, as the `vtr` variant with its GDS |
+| `make cluster-vtr` | Vt recovery ECO on the closed top (`eco` variant), as the `vtr` variant with its GDS |
 | `make handoff` | Collects each level's hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, Vt-share report) into `build/handoff` with a manifest, after `make signoff` |
 | `make unit-pictures`, `make congestion-map` | Placement pictures coloured by unit, and the global router's overflow over a database |
 
