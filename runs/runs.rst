@@ -92,6 +92,11 @@ The record named in the last column gives the cause and the fix wherever a run d
    cluster-grt-4, 6f0ea01 (tree of cluster-cts-7), vpe_cluster, "global route (stopped at iteration 15 for the next tree)", , , , "19 edges at iteration 15", , , cluster_route.rst
    cluster-grt-5, 6f0ea01, vpe_cluster, "global route with repair", -10.9, -134.5, -8.5, 0, , not read, cluster_route.rst
    cluster-route-2, 6f0ea01, vpe_cluster, "routed (14 threads, 3 h 31 min)", not read, , not read, 0, 0 (router), not read, cluster_route.rst
+   tile-route-5, 6046fd4, vpe_tile, "rebuilt from RTL on an empty build folder, routed (12 threads, 1 h 5 min)", , , , 0, 0 (router), , tile_route.rst
+   tile-eco-2, 6046fd4, vpe_tile, "ECO on tile-route-5, threshold swaps (57 cells, as tile-eco-1)", +5.27, 0, +0.45, 0, 0, , tile_route.rst
+   tile-vtr-5, 6046fd4, vpe_tile, "Vt recovery on tile-eco-2 (as tile-vtr-3)", +5.14, 0, +0.42, 0, , , tile_route.rst
+   tile-signoff-4, 6046fd4 (tile-eco-2), vpe_tile, sign-off (PASS), +5.83, 0, +0.57, 0, 0, "6,365.7", tile_route.rst
+   tile-vtr-signoff-2, 6046fd4 (tile-vtr-5), vpe_tile, sign-off of the vtr variant (PASS), +5.83, 0, +0.57, 0, 0, "6,365.7", tile_route.rst
 
 Runs cluster-place-8 to cluster-cts-8 give the flow's own figures after each stage (after repair for the trees), and cluster-grt-5 the project's reading of the globally routed database with wires estimated from the route guides, over both corners; cluster-cts-6 and cluster-cts-7 went on to global route only until the next tree was ready. Run tile-vtr-4 repeated tile-vtr-3 on unchanged inputs but a comment, and wrote views identical byte for byte.
 The routed tile-route-4 row and the tile-eco rows give the ECO session's reading with sign-off's parasitics at SS (setup) and the worst corner (hold), and tile-eco-t1 the slack that repair reached before the session stopped.

@@ -358,3 +358,40 @@ Cells swapped                     not applicable     51 (t2), 56 (t3)
 Setup keeps only 0.29 ps: the reset input's paths had no faster cell left to take, and the 150 ps capture budget of the reset input stays short for the reset's spread across the tile.
 Giving the reset input the 300 ps of the chain inputs is the fix at the cause; it changes the SDC, which every stage of the tile reads, so it waits for the next build of the tile.
 The repair with new cells stays in the script behind ``ECO_REROUTE=1``, with the neighbours of each new cell rerouted too, and is not run by default.
+
+Rebuild from an empty build folder (tile-route-5 to tile-vtr-signoff-2)
+-----------------------------------------------------------------------
+
+The tile was built again from its RTL on an empty build folder, with the committed flow of commit 6046fd4 (the tile's files as at 788eb1a, the ECO of 3df6963 and the Vt recovery of 941dd6f), on a 15-core machine with no other run beside it until the top's stages started.
+Every figure came out the same as in the runs before it, so the flow rebuilds the signed-off tile from committed files:
+
+- global route: 314,385 um of wire and no overflow;
+- detailed route (tile-route-5, twelve threads): the same marker count after every pass as tile-route-4 (14,155, 1,933, 1,379, 32, 6, 6, 0);
+- timing ECO (tile-eco-2): the same 57 swaps as tile-eco-1 (12 capturing registers, 2 cells for setup, 43 for hold), setup +5.27 ps at SS and hold +0.45 ps at FF in the ECO session;
+- Vt recovery (tile-vtr-5): standard-cell leakage 0.11854 to 0.08543 mW at TT, RVT 90.07% and SLVT 6.30%, as tile-vtr-3;
+- sign-off (tile-signoff-4 on ``signoff/vpe_tile.toml`` and tile-vtr-signoff-2 on ``signoff/vpe_tile_vtr.toml``, both with ``--record`` and four jobs): SIGNOFF PASS with 27 and 28 checks, setup +5.83 ps, hold +0.57 ps, skew 31.3 ps, IR drop 0.20%, leakage 0.0871 mW on the workload; ``runs/signoff.csv`` was left unchanged by the record, since every figure equals the one on record.
+
+The detailed route took 1 hour 5 minutes and 11.2 CPU hours, where the same route took 3 hours 18 minutes and 33.8 CPU hours in tile-route-4: the router did the same work in a third of the CPU time on this machine.
+Stage times of the rebuild, from the stamps and the flow's logs:
+
+=================================== ============ ===========================================
+Stage                               Wall time    Threads
+=================================== ============ ===========================================
+Netlist to placement                5 min        4
+Clock tree                          1 min        8
+Global route and its repair         3 min        8
+Detailed route                      65 min       12
+Fill, final report, GDS             2 min        12
+Sign-off parasitics for the ECO     2 min        4 jobs
+Timing ECO, final report, GDS       3 min        12
+Sign-off parasitics for recovery    2 min        4 jobs
+Vt recovery (four sessions), GDS    20 min       4
+Views, one corner a session         1 min        12
+Sign-off, closed tile               25 min       4 jobs, beside the top's placement and tree
+Sign-off, recovered tile            26 min       4 jobs, beside the top's global route
+=================================== ============ ===========================================
+
+The tile's closed views were ready 1 hour 48 minutes after the build started, with a wait of 3 minutes before the detailed route.
+
+A trial beside this route took the same tree into global route with M2 and M3 kept back further (layer adjustments 0.65 and 0.5, and 0.1 on M4 to M6): M2's demand fell from 88,270 to 63,106 and M3's from 180,507 to 147,965, with M4 and M5 taking the rest and M6 still at 2.5%.
+It was stopped halfway through its first pass (3,062 markers at 50% against 3,161 for the committed settings), on three threads, once the committed route had shown that it would end in about an hour; so the effect of those adjustments on the router's time is not known.
