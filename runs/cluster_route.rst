@@ -388,3 +388,40 @@ Fill, the final report and the GDS merge with the closed tile's layout followed 
 .. image:: vpe_cluster_routed.png
 
 Not run on this route yet: sign-off's parasitics and its full run, the timing ECO on the routed top, flat timing, the scan shift simulation and the Vt recovery. No timing figure of the routed top is read yet.
+
+Rebuild, timing ECO and first sign-off at the outline (cluster-place-9 to cluster-eco-9)
+-----------------------------------------------------------------------------------------
+
+The top was built again on an empty build folder at commit 6046fd4, on the views of the rebuilt tile (tile-vtr-5, equal in every figure to tile-vtr-3), with synthesis and floorplan started on the tile's global-route views while the tile routed (the LEFs are equal, and the stamps hash content).
+Placement, tree and global route repeated the third pass: WNS +9.5 ps after placement, the same four rounds of clock balancing (956 buffers), top registers at 639.1 ps and tile registers at 642.8 ps, 920,368 um of global wire with no overflow, and the same hold endpoint left by the repair (``RSZ-0064``).
+The detailed route (cluster-route-3, 14 threads) took the same passes as cluster-route-2 (25,540, 4,277, 3,367, 134, 7, 0 markers) in 1 hour 9 minutes and 13.4 CPU hours, against 3 hours 31 minutes and 41.4 CPU hours before.
+
+=================================== ============ =========================================
+Stage of the top                    Wall time    Threads
+=================================== ============ =========================================
+Synthesis and floorplan             5 min        8, during the tile's route
+Placement                           3 min        10
+Clock tree with balancing           3 min        10
+Global route and its repair         36 min       10
+Detailed route                      69 min       14
+Fill, final report, GDS             6 min        14
+Net names, sign-off parasitics      4 min        4 jobs
+Timing ECO, final report, GDS       6 min        12
+Sign-off, full run                  33 min       10 jobs, beside the Vt recovery
+=================================== ============ =========================================
+
+Sign-off's parasitics check failed first on 939 nets of the routed top: the tree scripts (``clock_balance.tcl``, ``cluster_cts.tcl``) create each buffer and its output net under one name, and OpenSTA's SPEF reader took a node such as ``clk_balance_1_671:78`` for a pin of the instance of that name (``STA-1652``), which left the loads of those clock nets without parasitics.
+``make cluster-net-names`` (``flow/scripts/net_names.tcl``) now renames the 973 nets that share an instance's name on the routed database before any extraction; wires and connections stay as they are, and the parasitics check then passed at all three corners.
+Naming the nets apart in the tree scripts themselves is the fix at the cause; it changes the tree stage's inputs and waits for the next build of the top.
+
+The timing ECO (cluster-eco-9, ``make cluster-eco``, the tile's script on the top) read sign-off's parasitics with three corners loaded::
+
+    before slow setup: worst -3.57 ps, 4 endpoints below 0
+    before slow hold: worst -11.51 ps, 115 endpoints below 0
+    before fast hold: worst -23.34 ps, 628 endpoints below 0
+    threshold swaps: 3 capturing registers, 3 cells for setup, 27 for hold
+    after the threshold swaps slow setup: worst 5.75 ps, 0 endpoints below 0
+    after the threshold swaps fast hold: worst -23.34 ps, 622 endpoints below 0
+
+The swaps closed setup, and hold stays open: the project's reading of the globally routed top had hold at -8.48 ps, and with extracted wires the top's register tree arrives earlier against the tiles' trunk (sign-off run cluster-signoff-3 in *Sign-off runs*).
+The Vt recovery of the closed top (``make cluster-vtr``) ran its four sessions on it in 21 minutes with its own parasitics run, and its sign-off run was started after cluster-signoff-3.

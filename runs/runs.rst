@@ -97,6 +97,13 @@ The record named in the last column gives the cause and the fix wherever a run d
    tile-vtr-5, 6046fd4, vpe_tile, "Vt recovery on tile-eco-2 (as tile-vtr-3)", +5.14, 0, +0.42, 0, , , tile_route.rst
    tile-signoff-4, 6046fd4 (tile-eco-2), vpe_tile, sign-off (PASS), +5.83, 0, +0.57, 0, 0, "6,365.7", tile_route.rst
    tile-vtr-signoff-2, 6046fd4 (tile-vtr-5), vpe_tile, sign-off of the vtr variant (PASS), +5.83, 0, +0.57, 0, 0, "6,365.7", tile_route.rst
+   cluster-place-9, 6046fd4, vpe_cluster, "placement, rebuilt on an empty build folder (as cluster-place-8)", +9.5, 0, -6.9, , , not read, cluster_route.rst
+   cluster-cts-9, 6046fd4, vpe_cluster, "clock tree (as cluster-cts-8)", , , , , , not read, cluster_route.rst
+   cluster-grt-6, 6046fd4, vpe_cluster, "global route with repair (as cluster-grt-5, 36 min)", -10.9, -134.5, -8.5, 0, , not read, cluster_route.rst
+   cluster-route-3, 6046fd4, vpe_cluster, "routed (14 threads, 1 h 9 min, as cluster-route-2)", , , , 0, 0 (router), , cluster_route.rst
+   cluster-eco-9, 5b225ce, vpe_cluster, "timing ECO, threshold swaps on cluster-route-3 (33 cells)", +5.75, 0, -23.34, 0, 0, , cluster_route.rst
+   cluster-signoff-3, 5b225ce (cluster-eco-9), vpe_cluster, "sign-off (FAIL: hold, clock-pin slew, slew; stale pending rows; IR on old bumps)", +5.75, 0, -23.34, 0, 0, "7,809.4", signoff.rst
+   cluster-signoff-3-ir, after 5b225ce (bumps of the current die), vpe_cluster, "ir check alone (pass, 1.34%)", , , , , , , signoff.rst
 
 Runs cluster-place-8 to cluster-cts-8 give the flow's own figures after each stage (after repair for the trees), and cluster-grt-5 the project's reading of the globally routed database with wires estimated from the route guides, over both corners; cluster-cts-6 and cluster-cts-7 went on to global route only until the next tree was ready. Run tile-vtr-4 repeated tile-vtr-3 on unchanged inputs but a comment, and wrote views identical byte for byte.
 The routed tile-route-4 row and the tile-eco rows give the ECO session's reading with sign-off's parasitics at SS (setup) and the worst corner (hold), and tile-eco-t1 the slack that repair reached before the session stopped.

@@ -4,6 +4,45 @@ Sign-off runs
 Each level was run through the full ``signoff run`` on its routed database, with ``--record``, which wrote ``runs/signoff.csv``.
 The verdicts and every miss are below, and each miss stands in ``signoff/pending`` with its figure.
 
+Top at the outline goal (cluster-signoff-3)
+-------------------------------------------
+
+``signoff run signoff/vpe_cluster.toml --record -j 10`` ran every check on the closed top (the ``eco`` variant of cluster-route-3, after ``make cluster-net-names`` and ``make cluster-eco``) at commit 5b225ce, in 33 minutes beside the top's Vt recovery, against the tile's own runs tile-signoff-4 and tile-vtr-signoff-2, and ended::
+
+    SIGNOFF FAIL vpe_cluster (not signed off): 20 passed; failed: macros, routing, ir, lvs, levels, goals, record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Macros, routing, lvs, levels, goals and record failed only on their pending rows, which nothing failed under any more; those rows are removed.
+The ir check stopped on the bump feed points, which had been written for the first pass's die of 434.384 x 354.352 um and put a bump at x 427.48 um, off the new die: ``make cluster-bumps`` now keeps every 16 um pad on the die, and the points were written again from the floorplan of cluster-route-3.
+``signoff run signoff/vpe_cluster.toml --only ir --out build/signoff/vpe_cluster_ir -j 4`` on the same layout with the new points (cluster-signoff-3-ir) then passed both items: 1.34% (9.40 mV) on VDD at SRAM 3 and 1.19% (8.36 mV) on VSS at SRAM 7, from 420 VDD and 330 VSS feed points.
+With ``--record``, the run wrote the top's 18 main figures into ``runs/signoff.csv``.
+
+============================== =================== ==========================================================
+Figure                         Specification       cluster-signoff-3
+============================== =================== ==========================================================
+Die                            148,800 um2 at most 425.744 x 348.952 um, 148,564 um2 (goals pass)
+Setup WNS                      0 or better         +5.75 ps at SS, +119.3 ps at TT, +166.7 ps at FF (func)
+Hold WNS                       0 or better         -11.5 ps at SS (115 endpoints), +0.35 ps at TT, -23.3 ps at FF (624 endpoints)
+Clock skew, slow corner                            234.4 ps over every register, insertion 572.0 ps (mean)
+Port-register skew, slow       58.8 ps at most     26.0 ps (passes)
+Clock-pin slew, typical        60 ps at most       132.4 ps on 16 of 13,408 pins
+Slew, slow corner              0.32 ns at most     33 pins over, worst 0.4477 ns
+Power, workload                                    150.9 mW, of which 137.9 mW in the tiles and SRAMs; leakage 1.056 mW
+DRC markers judged             0                   0 (273,023 in classes that stock blocks break, not judged)
+LVS                            clean               clean (metal and vias traced to the cells' pins)
+Router markers                 0                   0
+Mutants caught                 85%, control 70%    100%, control 95.0%
+Lines and branches covered     90%                 100%, 100%
+============================== =================== ==========================================================
+
+What passed: lock, size, design, structure, crossings (9 of 9), placement, grid, parasitics, equiv, rtl, bench, coverage, mutants, gatesim (24 of 24), corners, power, exceptions, constrained, sdc, drc, and macros, routing, lvs, levels and goals apart from their stale pending rows.
+Each miss that is left has its row in ``signoff/pending``:
+
+- slack: setup passes at every corner. Hold misses at FF on 624 endpoints, 602 of them tile inputs, mostly of PEs 2, 3 and 5 (``rd_rsp_data``, ``fwd_in_data``, ``act_in_data``), and at SS on 115 SRAM read-data endpoints of the feeders of columns 0 and 1.
+  On the worst path (``u_chain6/previous_credit_src[2]`` into ``u_pe5/fwd_crd_in_src[2]``) the project's reading of the globally routed database gave +4.71 ps, and sign-off's parasitics give -23.34 ps: the launching register's clock arrives 28.6 ps earlier with extracted wires (309.5 against 338.1 ps at FF, its tree stages up to 7.5 ps faster each), while the tile's clock pin moves 2.9 ps (289.3 against 292.2 ps).
+  The tree is balanced and repaired on the flow's wire estimate, which puts the top's register tree late against the tiles' trunk; the timing ECO's threshold swaps cannot make up 23 ps on 624 endpoints (27 hold swaps in cluster-eco-9).
+- clocks: 16 clock pins in the drain merge's PE 4 buffer see 132.4 ps of slew at TT.
+- electrical: 33 pins over the slew limit at SS, the worst on buffers that placement's repair added in the drain merge.
+
 Tile after Vt recovery (tile-vtr-signoff-1)
 -------------------------------------------
 

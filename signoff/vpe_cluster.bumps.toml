@@ -1,6 +1,6 @@
 [power]
-# Bump feed points, written by flow/scripts/cluster_bumps.tcl from the die of 434.384 x 354.352 um
-# VDD: 63 bumps, 455 points
+# Bump feed points, written by flow/scripts/cluster_bumps.tcl from the die of 425.744 x 348.952 um
+# VDD: 56 bumps, 420 points
 sources.VDD = [
   ["M9", 27.880, 17.0],
   ["M9", 27.880, 21.0],
@@ -421,44 +421,9 @@ sources.VDD = [
   ["M9", 373.480, 321.0],
   ["M9", 373.480, 325.0],
   ["M9", 373.480, 329.0],
-  ["M9", 373.480, 333.0],
-  ["M9", 427.480, 17.0],
-  ["M9", 427.480, 21.0],
-  ["M9", 427.480, 25.0],
-  ["M9", 427.480, 29.0],
-  ["M9", 427.480, 33.0],
-  ["M9", 427.480, 67.0],
-  ["M9", 427.480, 71.0],
-  ["M9", 427.480, 75.0],
-  ["M9", 427.480, 79.0],
-  ["M9", 427.480, 83.0],
-  ["M9", 427.480, 117.0],
-  ["M9", 427.480, 121.0],
-  ["M9", 427.480, 125.0],
-  ["M9", 427.480, 129.0],
-  ["M9", 427.480, 133.0],
-  ["M9", 427.480, 167.0],
-  ["M9", 427.480, 171.0],
-  ["M9", 427.480, 175.0],
-  ["M9", 427.480, 179.0],
-  ["M9", 427.480, 183.0],
-  ["M9", 427.480, 217.0],
-  ["M9", 427.480, 221.0],
-  ["M9", 427.480, 225.0],
-  ["M9", 427.480, 229.0],
-  ["M9", 427.480, 233.0],
-  ["M9", 427.480, 267.0],
-  ["M9", 427.480, 271.0],
-  ["M9", 427.480, 275.0],
-  ["M9", 427.480, 279.0],
-  ["M9", 427.480, 283.0],
-  ["M9", 427.480, 317.0],
-  ["M9", 427.480, 321.0],
-  ["M9", 427.480, 325.0],
-  ["M9", 427.480, 329.0],
-  ["M9", 427.480, 333.0]
+  ["M9", 373.480, 333.0]
 ]
-# VSS: 56 bumps, 374 points
+# VSS: 48 bumps, 330 points
 sources.VSS = [
   ["M9", 57.080, 42.0],
   ["M9", 57.080, 46.0],
@@ -520,14 +485,6 @@ sources.VSS = [
   ["M9", 46.280, 300.0],
   ["M9", 46.280, 304.0],
   ["M9", 46.280, 308.0],
-  ["M9", 57.080, 342.0],
-  ["M9", 57.080, 346.0],
-  ["M9", 57.080, 350.0],
-  ["M9", 57.080, 354.0],
-  ["M9", 46.280, 342.0],
-  ["M9", 46.280, 346.0],
-  ["M9", 46.280, 350.0],
-  ["M9", 46.280, 354.0],
   ["M9", 100.280, 42.0],
   ["M9", 100.280, 46.0],
   ["M9", 100.280, 50.0],
@@ -558,10 +515,6 @@ sources.VSS = [
   ["M9", 100.280, 300.0],
   ["M9", 100.280, 304.0],
   ["M9", 100.280, 308.0],
-  ["M9", 100.280, 342.0],
-  ["M9", 100.280, 346.0],
-  ["M9", 100.280, 350.0],
-  ["M9", 100.280, 354.0],
   ["M9", 154.280, 42.0],
   ["M9", 154.280, 46.0],
   ["M9", 154.280, 50.0],
@@ -622,14 +575,6 @@ sources.VSS = [
   ["M9", 143.480, 300.0],
   ["M9", 143.480, 304.0],
   ["M9", 143.480, 308.0],
-  ["M9", 154.280, 342.0],
-  ["M9", 154.280, 346.0],
-  ["M9", 154.280, 350.0],
-  ["M9", 154.280, 354.0],
-  ["M9", 143.480, 342.0],
-  ["M9", 143.480, 346.0],
-  ["M9", 143.480, 350.0],
-  ["M9", 143.480, 354.0],
   ["M9", 197.480, 42.0],
   ["M9", 197.480, 46.0],
   ["M9", 197.480, 50.0],
@@ -660,10 +605,6 @@ sources.VSS = [
   ["M9", 197.480, 300.0],
   ["M9", 197.480, 304.0],
   ["M9", 197.480, 308.0],
-  ["M9", 197.480, 342.0],
-  ["M9", 197.480, 346.0],
-  ["M9", 197.480, 350.0],
-  ["M9", 197.480, 354.0],
   ["M9", 251.480, 42.0],
   ["M9", 251.480, 46.0],
   ["M9", 251.480, 50.0],
@@ -694,10 +635,6 @@ sources.VSS = [
   ["M9", 251.480, 300.0],
   ["M9", 251.480, 304.0],
   ["M9", 251.480, 308.0],
-  ["M9", 251.480, 342.0],
-  ["M9", 251.480, 346.0],
-  ["M9", 251.480, 350.0],
-  ["M9", 251.480, 354.0],
   ["M9", 305.480, 42.0],
   ["M9", 305.480, 46.0],
   ["M9", 305.480, 50.0],
@@ -758,14 +695,6 @@ sources.VSS = [
   ["M9", 294.680, 300.0],
   ["M9", 294.680, 304.0],
   ["M9", 294.680, 308.0],
-  ["M9", 305.480, 342.0],
-  ["M9", 305.480, 346.0],
-  ["M9", 305.480, 350.0],
-  ["M9", 305.480, 354.0],
-  ["M9", 294.680, 342.0],
-  ["M9", 294.680, 346.0],
-  ["M9", 294.680, 350.0],
-  ["M9", 294.680, 354.0],
   ["M9", 348.680, 42.0],
   ["M9", 348.680, 46.0],
   ["M9", 348.680, 50.0],
@@ -796,10 +725,6 @@ sources.VSS = [
   ["M9", 348.680, 300.0],
   ["M9", 348.680, 304.0],
   ["M9", 348.680, 308.0],
-  ["M9", 348.680, 342.0],
-  ["M9", 348.680, 346.0],
-  ["M9", 348.680, 350.0],
-  ["M9", 348.680, 354.0],
   ["M9", 402.680, 42.0],
   ["M9", 402.680, 46.0],
   ["M9", 402.680, 50.0],
@@ -829,9 +754,5 @@ sources.VSS = [
   ["M9", 402.680, 296.0],
   ["M9", 402.680, 300.0],
   ["M9", 402.680, 304.0],
-  ["M9", 402.680, 308.0],
-  ["M9", 402.680, 342.0],
-  ["M9", 402.680, 346.0],
-  ["M9", 402.680, 350.0],
-  ["M9", 402.680, 354.0]
+  ["M9", 402.680, 308.0]
 ]

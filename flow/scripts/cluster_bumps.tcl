@@ -30,8 +30,9 @@ foreach rail {VDD VSS} offset {25.0 50.0} {
   # Put points on the rail's straps under each pad
   set points {}
   set bumps 0
-  for {set x $offset} {$x < $die_width} {set x [expr {$x + $pitch}]} {
-    for {set y $offset} {$y < $die_height} {set y [expr {$y + $pitch}]} {
+  # A bump's pad lies wholly on the die, so the grid stops a half pad short of each edge.
+  for {set x $offset} {$x + 8.0 <= $die_width} {set x [expr {$x + $pitch}]} {
+    for {set y $offset} {$y + 8.0 <= $die_height} {set y [expr {$y + $pitch}]} {
       set under 0
       foreach centre $centres {
         if {abs($centre - $x) > 8.0} continue
