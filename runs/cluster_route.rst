@@ -425,3 +425,17 @@ The timing ECO (cluster-eco-9, ``make cluster-eco``, the tile's script on the to
 
 The swaps closed setup, and hold stays open: the project's reading of the globally routed top had hold at -8.48 ps, and with extracted wires the top's register tree arrives earlier against the tiles' trunk (sign-off run cluster-signoff-3 in *Sign-off runs*).
 The Vt recovery of the closed top (``make cluster-vtr``) ran its four sessions on it in 21 minutes with its own parasitics run, and its sign-off run was started after cluster-signoff-3.
+
+The gap between the flow's wire estimate and sign-off's extraction was measured on the whole tree with ``make clock-report`` (``CLOCK_DB`` the globally routed database with wires from the route guides, then the closed top with sign-off's SPEF):
+
+=================================== ===================== =====================
+Clock arrival (ps)                  global-route estimate sign-off's SPEF
+=================================== ===================== =====================
+Top registers, SS, mean             617.4                 572.0
+Top registers, FF, mean             352.9                 329.9
+Macro clock pins (tiles, SRAMs), SS 427.7 to 551.0        406.3 to 510.6
+Macro clock pins, FF                244.8 to 327.9        234.3 to 307.8
+=================================== ===================== =====================
+
+The top's registers come 45 ps earlier at SS and 23 ps earlier at FF with extracted wires, and the tiles' and SRAMs' clock pins 10 to 40 ps earlier, so the balance that the tree set on estimated wires does not hold on the routed top.
+(The register ranges include the lockup latches, which the clock report counts with the registers.)

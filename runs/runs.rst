@@ -104,6 +104,8 @@ The record named in the last column gives the cause and the fix wherever a run d
    cluster-eco-9, 5b225ce, vpe_cluster, "timing ECO, threshold swaps on cluster-route-3 (33 cells)", +5.75, 0, -23.34, 0, 0, , cluster_route.rst
    cluster-signoff-3, 5b225ce (cluster-eco-9), vpe_cluster, "sign-off (FAIL: hold, clock-pin slew, slew; stale pending rows; IR on old bumps)", +5.75, 0, -23.34, 0, 0, "7,809.4", signoff.rst
    cluster-signoff-3-ir, after 5b225ce (bumps of the current die), vpe_cluster, "ir check alone (pass, 1.34%)", , , , , , , signoff.rst
+   cluster-vtr-1, 5b225ce, vpe_cluster, "Vt recovery on cluster-eco-9 (top's own leakage -18.9%, RVT 90.22%)", , , , , , , signoff.rst
+   cluster-vtr-signoff-1, 5b225ce (cluster-vtr-1), vpe_cluster, "sign-off of the vtr variant (FAIL: the closed top's misses, ir on old bumps; frozen passes)", +5.75, 0, -23.34, 0, 0, , signoff.rst
 
 Runs cluster-place-8 to cluster-cts-8 give the flow's own figures after each stage (after repair for the trees), and cluster-grt-5 the project's reading of the globally routed database with wires estimated from the route guides, over both corners; cluster-cts-6 and cluster-cts-7 went on to global route only until the next tree was ready. Run tile-vtr-4 repeated tile-vtr-3 on unchanged inputs but a comment, and wrote views identical byte for byte.
 The routed tile-route-4 row and the tile-eco rows give the ECO session's reading with sign-off's parasitics at SS (setup) and the worst corner (hold), and tile-eco-t1 the slack that repair reached before the session stopped.

@@ -43,6 +43,17 @@ Each miss that is left has its row in ``signoff/pending``:
 - clocks: 16 clock pins in the drain merge's PE 4 buffer see 132.4 ps of slew at TT.
 - electrical: 33 pins over the slew limit at SS, the worst on buffers that placement's repair added in the drain merge.
 
+Top after Vt recovery (cluster-vtr-signoff-1)
+---------------------------------------------
+
+``make cluster-vtr`` recovered the closed top of cluster-signoff-3 (run cluster-vtr-1): the top's own standard-cell leakage at TT fell from 0.02005 to 0.01626 mW in the script's sum (-18.9%), RVT from 78.11% to 90.22% of the top's cells, LVT from 21.89% to 9.78%, with no SLVT at the top.
+``signoff run signoff/vpe_cluster_vtr.toml --record -j 14`` then ran on it at commit 5b225ce, started before the bump feed points were written again, and ended::
+
+    SIGNOFF FAIL vpe_cluster_vtr (not signed off): 26 passed; failed: ir, slack, clocks, electrical; not applicable: antenna, rebuilt, faults, record
+
+The frozen check passed its 24 items (no cell added, removed or moved, no net rerouted against the closed top), setup and hold are the closed top's to the picosecond (+5.75 ps, -23.34 ps), and leakage on the workload went from 1.0560 to 1.0505 mW, almost all of it in the tiles and SRAMs.
+Its misses are the closed top's: hold, the 16 clock pins and 33 data pins over their slew limits, and ir on the old bump points.
+
 Tile after Vt recovery (tile-vtr-signoff-1)
 -------------------------------------------
 

@@ -31,7 +31,7 @@ The RTL is frozen (see below).
 | Top die, channels | 148,800 um2 at most, channels of 10 um at most | 425.744 x 348.952 um, 148,564 um2 (goal check passes), channels 9.808 um as drawn | cluster-signoff-3 (5b225ce) |
 | Tile clock skew, slow corner | 58.8 ps at port registers (aim 30 ps over every register) | 31.3 ps over every register, 15.5 ps at port registers, clock-pin slew 25.6 ps at TT | tile-signoff-3 (cd9da07) |
 | Top clock skew, slow corner | 58.8 ps at port registers (aim 50 ps) | port-register skew 26.0 ps (passes); 234.4 ps of clock skew as sign-off reads it; clock-pin slew 132.4 ps at TT on 16 pins (**miss**) | cluster-signoff-3 (5b225ce) |
-| Vt mix per level | RVT 30% or more, SLVT 35% or less | tile RVT 90.07%, SLVT 6.30% after recovery (`make vt-share`); top RVT 82.5%, SLVT 0% (global route, before recovery) | tile-vtr-3 (941dd6f); cluster-route-1 (64f27f9) |
+| Vt mix per level | RVT 30% or more, SLVT 35% or less | tile RVT 90.07%, SLVT 6.30% after recovery (`make vt-share`); top RVT 90.22%, LVT 9.78%, SLVT 0% after recovery (closed top: RVT 78.11%) | tile-vtr-3 (941dd6f); cluster-vtr-1 (5b225ce) |
 | Tile leakage, workload at TT | recovered by the Vt ECO | 0.1357 mW closed, 0.0871 mW recovered (-35.8%); total power 9.95 to 9.80 mW | tile-signoff-3 (cd9da07), tile-vtr-signoff-1 (d236784) |
 | DRC and LVS | clean | tile clean (DRC on 36 of 120 windows); top DRC and LVS clean | tile-signoff-3 (cd9da07); cluster-signoff-3 (5b225ce) |
 | Coverage of lines and branches | 90% | 100% and 100% at both levels | tile-signoff-1 (64f27f9), CI of 488d109 |
@@ -92,6 +92,6 @@ These are the misses and the work still to come, each with the record that gives
 - The tree scripts give each new buffer and its output net one name, which OpenSTA's SPEF reader cannot tell apart; `make cluster-net-names` renames such nets on the routed top before extraction (973 nets in cluster-route-3). Naming them apart in the scripts themselves waits for the next build of the top, since it changes the tree stage's inputs. Sixteen clock pins of the drain merge (132.4 ps of slew at TT) and 33 data pins (0.4477 ns at SS) are over their slew limits.
 - The bump feed points had been written for the first pass's die, so the ir check of cluster-signoff-3 stopped on them; written again from the current floorplan (`make cluster-bumps`, pads kept on the die), the ir check alone passes (1.34%). A full run of the top with them has not been made.
 - Flat timing and the scan shift simulation of the top have not been run on this pass's layouts.
-- Vt recovery is signed off at the tile only. The top's recovery (`make cluster-vtr`) ran on the closed top, which misses hold, and its own sign-off run was started after cluster-signoff-3. The recovery chooses its swaps in func mode and keeps 17 ps of setup there, because the shift mode's port reference arrives 6.3 ps earlier on the tile; this offset was measured on the tile and is not derived for the top. The Vt-mix goals cannot be given to the sign-off command, which has no figure per threshold, so `make vt-share` judges them.
+- Vt recovery is signed off at the tile only. The top's recovery (`make cluster-vtr`, cluster-vtr-1) cut the top's own standard-cell leakage by 18.9% with nothing moved (frozen check passed), and its sign-off run (cluster-vtr-signoff-1) fails on the closed top's misses. The recovery chooses its swaps in func mode and keeps 17 ps of setup there, because the shift mode's port reference arrives 6.3 ps earlier on the tile; this offset was measured on the tile and is not derived for the top. The Vt-mix goals cannot be given to the sign-off command, which has no figure per threshold, so `make vt-share` judges them.
 - `make handoff` builds the tile's views (`make handoff-tile`) and fails on the top's, which do not exist yet. Release 1.0 is not named, since the top is not signed off.
 - Two mutants survive: one changes the order of reads between contexts, which the interface leaves free, and one changes PE 6's read arbiter in the same way. The clock-gate mutant that zero-delay simulation could not see is now caught by test-enable pulses between the clock's edges (runs/bench.rst).
