@@ -439,3 +439,17 @@ Macro clock pins, FF                244.8 to 327.9        234.3 to 307.8
 
 The top's registers come 45 ps earlier at SS and 23 ps earlier at FF with extracted wires, and the tiles' and SRAMs' clock pins 10 to 40 ps earlier, so the balance that the tree set on estimated wires does not hold on the routed top.
 (The register ranges include the lockup latches, which the clock report counts with the registers.)
+
+A scale on the platform's layer capacitance (M2 to M7) in the estimate was tried against the same SPEF readings, with ``make clock-report`` on the globally routed database and ``CLOCK_RC`` pointing at a scaled copy of the platform's settings in a scratch folder:
+
+=================================== ============== ============== ==============
+Clock arrival (ps)                  scale 0.9      scale 0.8      sign-off's SPEF
+=================================== ============== ============== ==============
+Top registers, SS, mean             599.5          581.7          572.0
+Top registers, FF, mean             343.6          334.2          329.9
+Macro clock pins, SS                409.3 to 531.7 390.7 to 512.3 406.3 to 510.6
+Macro clock pins, FF                236.1 to 317.3 227.2 to 306.4 234.3 to 307.8
+=================================== ============== ============== ==============
+
+No single scale fits both: the registers' tree wants about 0.75 and the macro pins' trunk about 0.9, so the gap is not only the capacitance per micron but also the length that the route guides give short, many-branched nets against long trunk wires.
+This run changed no flow file; the fix for the top's hold is not chosen yet.

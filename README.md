@@ -65,7 +65,7 @@ You need these tools on the path, as installed on the project's machines: `signo
 | `make handoff` | Collects each level's hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, Vt-share report) into `build/handoff` with a manifest, after `make signoff` |
 | `make unit-pictures`, `make congestion-map` | Placement pictures coloured by unit, and the global router's overflow over a database |
 
-`make ci` took 15 minutes 40 seconds from a clean clone of commit 3ef2efa with an empty `HOME` (exit 0), on an otherwise quiet machine. For commit bb8fbc7 it passed in 54 minutes 26 seconds, run at low priority beside the top's detailed route on 14 threads.
+`make ci` passed from a clean clone of commit c439c69 with an empty `HOME` in 8 minutes 25 seconds, at low priority beside the top's Vt-recovered sign-off run (27 minutes 42 seconds for commit d425106 beside the top's detailed route on 14 threads).
 On a 15-core machine with nothing else running, the tile's closed views were ready 1 hour 48 minutes after an empty build began (detailed route 65 minutes on twelve threads, tile-route-5), the top was routed 2 hours after them (detailed route 69 minutes on 14 threads, cluster-route-3), a full sign-off run takes 25 minutes for the tile on four jobs and 33 minutes for the top on ten (runs/tile_route.rst, runs/cluster_route.rst). `make signoff` has not yet been timed as one run.
 Each flow stage is redone when the content of its inputs changes, so a fresh checkout rebuilds every result from committed files.
 Keep `build/` as a link to a folder outside the checkout if you want results to survive a new checkout.
