@@ -1,7 +1,8 @@
 # Net names apart from instance names, on the routed top in place
-# The top's tree scripts created each buffer and its output net under one name, which OpenSTA's SPEF
-# reader cannot tell apart (flow/scripts/net_names.tcl), so the routed top's nets are renamed before any
-# extraction: the sign-off parasitics of the timing ECO read the renamed database. Wires and
+# The top's tree scripts created each buffer and its output net under one name in the routed top of record (cluster-route-3),
+# which OpenSTA's SPEF reader cannot tell apart (flow/scripts/net_names.tcl), so the routed top's nets
+# are renamed before any extraction: the sign-off parasitics of the timing ECO read the renamed
+# database. The tree scripts now name each output net NAME_net, so a top built since renames nothing. Wires and
 # connections stay as they are. This supersedes make cluster-lockup-nets, which renamed the lockup
 # latches' nets alone. The stage stands in a file of its own, so that the top's flow fragment, which the
 # top's synthesis hashes, stays as it is.

@@ -453,3 +453,7 @@ Macro clock pins, FF                236.1 to 317.3 227.2 to 306.4 234.3 to 307.8
 
 No single scale fits both: the registers' tree wants about 0.75 and the macro pins' trunk about 0.9, so the gap is not only the capacitance per micron but also the length that the route guides give short, many-branched nets against long trunk wires.
 This run changed no flow file; the fix for the top's hold is not chosen yet.
+
+The tree scripts now name each new buffer's output net ``NAME_net`` (``clock_balance.tcl``, ``cluster_cts.tcl``).
+Run cluster-cts-t1 took the tree stage again on cluster-place-9's database in a scratch folder with that change: 973 output nets took the suffix, no net shares an instance's name, and the tree came out as cluster-cts-9 (956 balance buffers, group means 625.8 to 658.3 ps, top registers at 639.1 ps and tile registers at 642.8 ps).
+The change is an input of the tree stage, so the next ``make`` builds the top again from its tree; ``make cluster-net-names`` then finds nothing to rename.

@@ -106,6 +106,11 @@ The record named in the last column gives the cause and the fix wherever a run d
    cluster-signoff-3-ir, after 5b225ce (bumps of the current die), vpe_cluster, "ir check alone (pass, 1.34%)", , , , , , , signoff.rst
    cluster-vtr-1, 5b225ce, vpe_cluster, "Vt recovery on cluster-eco-9 (top's own leakage -18.9%, RVT 90.22%)", , , , , , , signoff.rst
    cluster-vtr-signoff-1, 5b225ce (cluster-vtr-1), vpe_cluster, "sign-off of the vtr variant (FAIL: the closed top's misses, ir on old bumps; frozen passes)", +5.75, 0, -23.34, 0, 0, , signoff.rst
+   cluster-vtr-signoff-1-ir, 78fc1b8+ (bumps of c439c69), vpe_cluster, "ir check alone of the vtr variant (both drop items pass)", , , , , , , signoff.rst
+   tile-grt-t1, 6046fd4, vpe_tile, "trial: global route with M2 0.65, M3 0.5, M4 to M6 0.1, detailed route stopped at 50% of its first pass (3 threads)", , , , 0, "3,062 at 50%", , tile_route.rst
+   cluster-eco-parasitics-1, 6046fd4, vpe_cluster, "sign-off's parasitics of cluster-route-3 (FAIL: 939 nets unannotated, nets named as their buffers)", , , , , , , cluster_route.rst
+   cluster-clock-cal-1, 78fc1b8, vpe_cluster, "clock arrivals of cluster-grt-6 with layer capacitance scaled 0.9 and 0.8, against sign-off's SPEF (no flow change)", , , , , , , cluster_route.rst
+   cluster-cts-t1, 78fc1b8+, vpe_cluster, "tree stage rerun on cluster-place-9 with output nets named NAME_net: 973 nets suffixed, none named as an instance, tree figures as cluster-cts-9", , , , , , , cluster_route.rst
 
 Runs cluster-place-8 to cluster-cts-8 give the flow's own figures after each stage (after repair for the trees), and cluster-grt-5 the project's reading of the globally routed database with wires estimated from the route guides, over both corners; cluster-cts-6 and cluster-cts-7 went on to global route only until the next tree was ready. Run tile-vtr-4 repeated tile-vtr-3 on unchanged inputs but a comment, and wrote views identical byte for byte.
 The routed tile-route-4 row and the tile-eco rows give the ECO session's reading with sign-off's parasitics at SS (setup) and the worst corner (hold), and tile-eco-t1 the slack that repair reached before the session stopped.

@@ -53,6 +53,7 @@ Top after Vt recovery (cluster-vtr-signoff-1)
 
 The frozen check passed its 24 items (no cell added, removed or moved, no net rerouted against the closed top), setup and hold are the closed top's to the picosecond (+5.75 ps, -23.34 ps), and leakage on the workload went from 1.0560 to 1.0505 mW, almost all of it in the tiles and SRAMs.
 Its misses are the closed top's: hold, the 16 clock pins and 33 data pins over their slew limits, and ir on the old bump points.
+``signoff run signoff/vpe_cluster_vtr.toml --only ir --out build/signoff/vpe_cluster_vtr_ir -j 4`` on the rewritten bump points (cluster-vtr-signoff-1-ir) passed both drop items; its only failure was the pending row for ir, which is removed.
 
 Tile after Vt recovery (tile-vtr-signoff-1)
 -------------------------------------------

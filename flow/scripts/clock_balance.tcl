@@ -78,7 +78,7 @@ proc balance_pad {net_name count round} {
     set name "clk_balance_${round}_${::balance_count}"
     incr ::balance_count
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output

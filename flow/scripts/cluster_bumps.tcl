@@ -11,6 +11,7 @@ set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 set pitch 50.0
+set half_pad 8.0
 
 set out [open $::env(CLUSTER_BUMPS_OUT) w]
 puts $out "# Bump feed points, written by flow/scripts/cluster_bumps.tcl from the die of [format %.3f $die_width] x [format %.3f $die_height] um"
@@ -31,11 +32,11 @@ foreach rail {VDD VSS} offset {25.0 50.0} {
   set points {}
   set bumps 0
   # A bump's pad lies wholly on the die, so the grid stops a half pad short of each edge.
-  for {set x $offset} {$x + 8.0 <= $die_width} {set x [expr {$x + $pitch}]} {
-    for {set y $offset} {$y + 8.0 <= $die_height} {set y [expr {$y + $pitch}]} {
+  for {set x $offset} {$x + $half_pad <= $die_width} {set x [expr {$x + $pitch}]} {
+    for {set y $offset} {$y + $half_pad <= $die_height} {set y [expr {$y + $pitch}]} {
       set under 0
       foreach centre $centres {
-        if {abs($centre - $x) > 8.0} continue
+        if {abs($centre - $x) > $half_pad} continue
         incr under
         foreach step {-8.0 -4.0 0.0 4.0 8.0} {
           set point_y [expr {$y + $step}]

@@ -93,7 +93,7 @@ set port_y [expr {[$port_box yMax] + [ord::microns_to_dbu 2.0]}]
 proc cluster_buffer {master net iterms name x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output

@@ -1,8 +1,8 @@
 # Net names apart from instance names
 
 # Rename every net whose name is also an instance's name, in a routed database read and written in place
-# The top's tree scripts (clock_balance.tcl, cluster_cts.tcl) and the first scan stitch named each new
-# buffer or latch and its output net alike. OpenSTA's SPEF reader then takes a node of such a net
+# The top's tree scripts (clock_balance.tcl, cluster_cts.tcl, until they took the suffix _net) and the
+# first scan stitch named each new buffer or latch and its output net alike. OpenSTA's SPEF reader then takes a node of such a net
 # ("NAME:12") for a pin of the instance NAME, finds none (STA-1652), and leaves the net's loads without
 # parasitics: sign-off's parasitics check failed on 939 nets of the routed top (cluster-route-3). A net
 # takes the suffix _net, or _net1, _net2 and so on where that name is taken too. Nothing else changes:

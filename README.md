@@ -4,7 +4,7 @@ Sonorant-VPE is the stream-triggered vector PE cluster of a CGRA inference accel
 Eight hardened PE tiles (`vpe_tile`) sit in a top level (`vpe_cluster`) with one 256 x 128 operand SRAM per PE, a bank feeder per SRAM, an activation and result chain, a drain merge, a fill distribution bus and a 32-bit APB configuration port.
 Each PE runs six hardware contexts that issue 16-lane INT8 dot products (reduced to saturating INT32) and elementwise add, max and ReLU.
 
-![Routed cluster top at the outline goal (cluster-route-2)](runs/vpe_cluster_routed.png)
+![Routed cluster top at the outline goal (cluster-route-3 after its ECO and Vt recovery; the drawing equals cluster-route-2's)](runs/vpe_cluster_routed.png)
 
 **Status: the tile is signed off; the top is not.**
 The PE tile gives **SIGNOFF PASS** at the specification's outline goal (tile-signoff-3 at commit cd9da07, runs/signoff.rst): 94.176 x 112.860 um (10,629 um2 against 10,650), setup +5.83 ps and hold +0.57 ps over SS, TT and FF in both modes, 27 checks passed, DRC, LVS, IR drop, gatesim, equivalence and mutants among them.
@@ -24,7 +24,7 @@ The RTL is frozen (see below).
 | Top setup and hold | 0 or better | setup +5.75 ps at SS; hold -11.5 ps SS (115 endpoints) and -23.3 ps FF (624 endpoints) (**miss**) | cluster-signoff-3, commit 5b225ce |
 | Flat timing, both levels | 0 or better | setup -329.1 ps, hold -47.9 ps (**miss**, the same paths) | flat-1, commit 1b2c85e |
 | Tile static IR drop | 1.0% | 0.20% (1.42 mV) | tile-signoff-3 (cd9da07) |
-| Top static IR drop | 2.0% | 1.34% (9.40 mV) on VDD and 1.19% (8.36 mV) on VSS, at 56 VDD and 48 VSS bumps of the current die | cluster-signoff-3-ir (`--only ir`), runs/signoff.rst |
+| Top static IR drop | 2.0% | 1.34% (9.40 mV) on VDD and 1.19% (8.36 mV) on VSS, at 56 VDD and 48 VSS bumps of the current die | cluster-signoff-3-ir (`--only ir`), commit c439c69 |
 | Tile cells, `CONTEXTS` = 6 | about 34,000 planned (setting 48,000, size check at 1.5 times) | 33,938 synthesized, 36,575 placed | tile-signoff-1, commit 64f27f9 |
 | Top's own cells at synthesis | about 32,000 planned (setting 28,000, size check at 1.5 times) | 32,029 | cluster-synth-1, commit eba0302 |
 | Tile outline | 10,650 um2 at most, height 1.2 x width | 94.176 x 112.860 um, 10,629 um2, 61.6% utilized (goal check passes) | tile-signoff-3 (cd9da07) |
@@ -89,7 +89,7 @@ These are the misses and the work still to come, each with the record that gives
 - The tile is signed off with thin margins on its input ports: setup +5.83 ps on the reset input, whose 150 ps capture budget the flow alone did not meet (-17.08 ps before the ECO), and hold +0.57 ps at FF on a scan input. Giving the reset input the 300 ps of the chain inputs is the fix at the cause; it changes the SDC, which every stage of the tile reads, so it waits for the next build of the tile. Flat timing with the top, where a block's hold reads 4 to 6 ps worse, is not run.
 - Detailed routing took 65 minutes for the tile (twelve threads, 11.2 CPU hours) and 69 minutes for the top (14 threads, 13.4 CPU hours) on an otherwise quiet 15-core machine, a third of the CPU time of the earlier routes of the same databases (tile-route-5, cluster-route-3). `make signoff` has still not been run end to end as one command; its stages, run one after the other, add up to about 4 hours to the top's sign-off run.
 - The top's tree is balanced by padding early groups of registers (DR-22) on the flow's wire estimate. With extracted wires the top's register tree arrives earlier against the tiles' trunk (28.6 ps at FF on the worst path), which leaves hold -23.3 ps at FF on 624 endpoints, mostly tile inputs, and -11.5 ps at SS on 115 SRAM read-data endpoints (cluster-signoff-3). The fix belongs in the tree and hold repair stages (a wire estimate for the top's clock nets taken from the routed top, or the tile alignment moved by the measured gap), then a new route of the top; the threshold swaps of the ECO cannot close it.
-- The tree scripts give each new buffer and its output net one name, which OpenSTA's SPEF reader cannot tell apart; `make cluster-net-names` renames such nets on the routed top before extraction (973 nets in cluster-route-3). Naming them apart in the scripts themselves waits for the next build of the top, since it changes the tree stage's inputs. Sixteen clock pins of the drain merge (132.4 ps of slew at TT) and 33 data pins (0.4477 ns at SS) are over their slew limits.
+- The tree scripts gave each new buffer and its output net one name, which OpenSTA's SPEF reader cannot tell apart; `make cluster-net-names` renamed such nets on the routed top before extraction (973 nets in cluster-route-3). The scripts now name the nets apart (`NAME_net`, tried on the tree stage in cluster-cts-t1), which changes the tree stage's inputs, so the next `make` rebuilds the top from its tree. Sixteen clock pins of the drain merge (132.4 ps of slew at TT) and 33 data pins (0.4477 ns at SS) are over their slew limits.
 - The bump feed points had been written for the first pass's die, so the ir check of cluster-signoff-3 stopped on them; written again from the current floorplan (`make cluster-bumps`, pads kept on the die), the ir check alone passes (1.34%). A full run of the top with them has not been made.
 - Flat timing and the scan shift simulation of the top have not been run on this pass's layouts.
 - Vt recovery is signed off at the tile only. The top's recovery (`make cluster-vtr`, cluster-vtr-1) cut the top's own standard-cell leakage by 18.9% with nothing moved (frozen check passed), and its sign-off run (cluster-vtr-signoff-1) fails on the closed top's misses. The recovery chooses its swaps in func mode and keeps 17 ps of setup there, because the shift mode's port reference arrives 6.3 ps earlier on the tile; this offset was measured on the tile and is not derived for the top. The Vt-mix goals cannot be given to the sign-off command, which has no figure per threshold, so `make vt-share` judges them.
