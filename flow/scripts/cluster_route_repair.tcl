@@ -1,16 +1,23 @@
-# Cluster repair after the global route's last incremental route
+# Cluster repair on the global route
 #
-# The flow's global-route stage repairs slew and capacitance first and timing after it, each followed by
-# an incremental route of the nets that the repair touched, and reads no slew after the last of them.
-# Sign-off of the top built so (cluster-signoff-4) read 101 pins over the 0.32 ns slew limit at SS, the
-# worst 1.712 ns on a net routed 526 um between pins 93 um apart, where the stage's repair had taken slew
-# to 60% of the limit on the wires that it then saw. So, on the stage's final guides:
-# 1. slew and capacitance are repaired again at the stage's margins, the new cells legalized and their
-#    nets routed incrementally;
-# 2. hold is repaired again at the flow's margin (the tree stage's hold uncertainties stand), since the
-#    new buffers change the delay of the nets that they split;
-# 3. the figures before and after are printed, with every register clock pin over 50 ps of slew at any
-#    corner (sign-off holds clock pins to 60 ps at TT), and the guides are written again.
+# The flow's own repair in the global-route stage is skipped (SKIP_INCREMENTAL_REPAIR = 1) and done here,
+# so that the hold repair may use the platform's hold buffers while the slew repair may not:
+# 1. slew and capacitance on the main route's guides, at the stage's margins, with the hold buffers barred
+#    (a hold buffer is a delay cell, and slew repair that takes one adds setup: with them free for the
+#    whole stage, cluster-grt-t2 found 103 setup endpoints after the slew repair, against 8 in cluster-grt-8);
+# 2. setup, then hold at the flow's margin (the tree stage's hold uncertainties stand) with HB1xp67 to
+#    HB4xp67 free, as in the tree stage. With buffers only, cluster-grt-8's timing repair added 2,833
+#    cells for 1,664 hold endpoints, and the incremental route of them stopped on congestion (GRT-0232)
+#    after 1 h 35 min, with three channel edges over by one track; with the hold buffers, cluster-grt-t2
+#    added 1,251 cells for 1,304;
+# 3. slew and capacitance again after the last incremental route, since that route can take a net around
+#    congestion after the first repair saw it (cluster-signoff-4 read 101 pins over the 0.32 ns slew limit
+#    at SS, the worst 1.712 ns on a net routed 526 um between pins 93 um apart);
+# 4. the figures after each step, every register clock pin over 50 ps of slew at any corner (sign-off
+#    holds clock pins to 60 ps at TT), and the guides written again.
+# Each step's new cells are legalized and their nets routed incrementally. If an incremental route ends
+# with overflow (GRT-0232), the database is written as 5_1_grt-overflow.odb for reading and the stage
+# fails, so that no detailed route starts on overflow.
 # Runs as POST_GLOBAL_ROUTE_TCL, inside a procedure of the flow's script.
 
 proc cluster_route_figures {label} {
@@ -41,20 +48,39 @@ proc cluster_clock_pin_slews {limit report} {
     [file tail $report]]
 }
 
-cluster_route_figures "before the second repair"
+# Legalize the new cells and route their nets; on overflow, keep the database and fail
+proc cluster_route_incremental {label} {
+  detailed_placement
+  set report $::env(REPORTS_DIR)/congestion_post_$label.rpt
+  if {[catch {global_route -end_incremental -congestion_report_file $report} message]} {
+    orfs_write_db $::env(RESULTS_DIR)/5_1_grt-overflow.odb
+    utl::error FLW 925 "cluster_route_repair: the incremental route after $label ended with overflow ($message); database written as 5_1_grt-overflow.odb, edges in [file tail $report]"
+  }
+  check_placement -verbose
+  puts "cluster_route_repair: incremental route after $label done"
+}
+
+set ::cluster_hold_buffers {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set_dont_use $::env(DONT_USE_CELLS)
+cluster_route_figures "after the main route"
 
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair_design.rpt
-estimate_parasitics -global_routing
+cluster_route_incremental repair_design
+cluster_route_figures "after slew and capacitance repair"
 
 global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+unset_dont_use $::cluster_hold_buffers
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair_timing.rpt
-check_placement -verbose
+set_dont_use $::env(DONT_USE_CELLS)
+cluster_route_incremental repair_timing
+cluster_route_figures "after setup and hold repair"
 
-cluster_route_figures "after the second repair"
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+cluster_route_incremental second_repair_design
+
+cluster_route_figures "after the second slew and capacitance repair"
 cluster_clock_pin_slews 50.0 $::env(REPORTS_DIR)/grt_clock_pin_slew.rpt
 write_guides $::env(RESULTS_DIR)/route.guide

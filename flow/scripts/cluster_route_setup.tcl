@@ -22,3 +22,9 @@ set_global_routing_layer_adjustment M6-M7 0.05
 # worst 1.712 ns on a net that was routed 526 um for 93 um, so the margin alone did not keep such nets
 # under the limit.
 set ::env(SLEW_MARGIN) 40
+
+# The stage's own repair is skipped, and the post hook repairs slew, setup and hold on the guides
+# Only there may the hold repair use the platform's hold buffers while the slew repair may not, and only
+# there is slew repaired again after the last incremental route (see cluster_route_repair.tcl). The
+# stage reads this variable after this hook.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1

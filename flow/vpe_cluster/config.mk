@@ -113,7 +113,8 @@ export CLUSTER_ROUTE_SDC = $(CLUSTER_ROOT)/constraints/vpe_cluster.sdc
 export HOLD_SLACK_MARGIN = 5
 
 # Global route
-# The post hook repairs slew and hold once more on the stage's final guides (see cluster_route_repair.tcl).
+# The pre hook sets the layer capacities and skips the stage's own repair, which the post hook does (see
+# cluster_route_setup.tcl and cluster_route_repair.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_SCRIPTS)/cluster_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_SCRIPTS)/cluster_route_repair.tcl
 
