@@ -140,7 +140,8 @@ The record named in the last column gives the cause and the fix wherever a run d
    cluster-place-10, 03cfdc9, vpe_cluster, "placement on tile-vtr-6's views (10 threads)", +9.5, 0, -6.9, , , , cluster_route.rst
    cluster-cts-12, 03cfdc9, vpe_cluster, "clock tree, 45 ps at the tile clock pins with HB hold buffers, 8 isolation buffers at PE 7's scan outputs (5,096 hold buffers)", +1.29, , +4.10 with the margins, , , not read, cluster_route.rst
    cluster-grt-8, 03cfdc9, vpe_cluster, "global route with repair (FAIL: GRT-0232 in the incremental route after the hold repair, 3 edges over by one in the channels beside the SRAM row; 2 h 34 min)", , , -27.6 with the margins, 3 edges, , not read, cluster_route.rst
-   cluster-grt-t2, 03cfdc9+, vpe_cluster, "trial global route with the HB hold buffers free (1,304 hold endpoints repaired in 12 min; no result)", , , , , , , cluster_route.rst
+   cluster-grt-t2, 03cfdc9+, vpe_cluster, "trial global route with the HB hold buffers free for the whole stage (1,304 hold endpoints, 1,251 cells added by the timing repair; stopped in its incremental route at the end of the session, no result)", , , , , , , cluster_route.rst
+   cluster-grt-9, c82ed4a, vpe_cluster, "global route, the stage's repair in the post hook: slew without the HB cells, hold with them, slew again after the last incremental route (1 h 37 min at 4 threads)", 0.00, 0.00, -31.3 with the margins, 0, , not read, cluster_route.rst
 
 Runs cluster-eco-repair-1 and cluster-eco-repair-2 give the detailed router's markers after the second pass of the route that stopped, and flat-3 gives setup and hold in func at the slow corner, since its other sessions were not read.
 Runs cluster-place-8 to cluster-cts-8 give the flow's own figures after each stage (after repair for the trees), and cluster-grt-5 the project's reading of the globally routed database with wires estimated from the route guides, over both corners; cluster-cts-6 and cluster-cts-7 went on to global route only until the next tree was ready. Run tile-vtr-4 repeated tile-vtr-3 on unchanged inputs but a comment, and wrote views identical byte for byte.

@@ -13,7 +13,8 @@
 # 3. slew and capacitance again after the last incremental route, since that route can take a net around
 #    congestion after the first repair saw it (cluster-signoff-4 read 101 pins over the 0.32 ns slew limit
 #    at SS, the worst 1.712 ns on a net routed 526 um between pins 93 um apart);
-# 4. the figures after each step, every register clock pin over 50 ps of slew at any corner (sign-off
+# 4. hold buffers by hand at register inputs that the hold repair left under 0 (see below);
+# 5. the figures after each step, every register clock pin over 50 ps of slew at any corner (sign-off
 #    holds clock pins to 60 ps at TT), and the guides written again.
 # Each step's new cells are legalized and their nets routed incrementally. If an incremental route ends
 # with overflow (GRT-0232), the database is written as 5_1_grt-overflow.odb for reading and the stage
@@ -82,5 +83,53 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 cluster_route_incremental second_repair_design
 
 cluster_route_figures "after the second slew and capacitance repair"
+
+# Hold buffers by hand where the hold repair gave up
+# The hold repair can leave a few endpoints under the margin (RSZ-0064). On cluster-grt-9's database it
+# left two scan inputs of chain stage 6 at -31.3 and -30.1 ps at FF, between clones of the stage's
+# forward clock gate 90 ps apart at FF, with over 900 ps of setup slack. Each such register input gets
+# hold buffers at its pin, one at a time, until its hold slack is 0 or better; tiles' and SRAMs' pins are
+# left to the repair.
+proc cluster_hold_leftovers {cell min_setup max_cells} {
+  estimate_parasitics -global_routing
+  # Collect the endpoints first: a setup query frees the hold paths
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  set inserted 0
+  foreach name $endpoints {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} continue
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match vpe_tile* $master] || [string match fakeram* $master]} continue
+    set setup [get_property $pin slack_max]
+    if {$setup < $min_setup} {
+      puts [format "cluster_route_repair: %s keeps its hold miss, setup slack %.1f ps" $name $setup]
+      continue
+    }
+    set hold [get_property $pin slack_min]
+    set count 0
+    while {$hold < 0.0 && $count < $max_cells} {
+      incr count
+      set index [incr ::cluster_hold_leftover_index]
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_leftover_$index -net_name hold_leftover_net_$index
+      estimate_parasitics -global_routing
+      set hold [get_property $pin slack_min]
+    }
+    incr inserted $count
+    puts [format "cluster_route_repair: %s: %d hold buffers, hold slack %.2f ps" $name $count $hold]
+  }
+  puts "cluster_route_repair: $inserted hold buffers at [llength $endpoints] endpoints under 0"
+  return $inserted
+}
+set ::cluster_hold_leftover_index 0
+global_route -start_incremental
+unset_dont_use $::cluster_hold_buffers
+cluster_hold_leftovers HB4xp67_ASAP7_75t_R 100.0 4
+set_dont_use $::env(DONT_USE_CELLS)
+cluster_route_incremental hold_leftovers
+
+cluster_route_figures "after the hold buffers by hand"
 cluster_clock_pin_slews 50.0 $::env(REPORTS_DIR)/grt_clock_pin_slew.rpt
 write_guides $::env(RESULTS_DIR)/route.guide
