@@ -142,7 +142,7 @@ The record named in the last column gives the cause and the fix wherever a run d
    cluster-grt-8, 03cfdc9, vpe_cluster, "global route with repair (FAIL: GRT-0232 in the incremental route after the hold repair, 3 edges over by one in the channels beside the SRAM row; 2 h 34 min)", , , -27.6 with the margins, 3 edges, , not read, cluster_route.rst
    cluster-grt-t2, 03cfdc9+, vpe_cluster, "trial global route with the HB hold buffers free for the whole stage (1,304 hold endpoints, 1,251 cells added by the timing repair; stopped in its incremental route at the end of the session, no result)", , , , , , , cluster_route.rst
    cluster-grt-9, c82ed4a, vpe_cluster, "global route, the stage's repair in the post hook: slew without the HB cells, hold with them, slew again after the last incremental route (1 h 37 min at 4 threads)", 0.00, 0.00, -31.3 with the margins, 0, , not read, cluster_route.rst
-   cluster-grt-t4, c82ed4a+, vpe_cluster, "trial of cluster-grt-9 with the slew margin at 20% (540 slew buffers, 1,253 hold endpoints; held in the incremental route after the timing repair)", , , -25.96 with the margins, , , , cluster_route.rst
+   cluster-grt-t4, c82ed4a+, vpe_cluster, "trial of cluster-grt-9 with the slew margin at 20% (540 slew buffers, 1,253 hold endpoints; stopped after 1 h 45 min in the incremental route after the timing repair)", , , -25.96 with the margins, , , , cluster_route.rst
    cluster-grt-9-hold, 0eb89b7, vpe_cluster, "the hook's hold buffers by hand on cluster-grt-9's database (2 HB4xp67 at chain stage 6's scan inputs)", 0.00, 0.00, -5.35 with the margins, 0, , not read, cluster_route.rst
 
 Runs cluster-eco-repair-1 and cluster-eco-repair-2 give the detailed router's markers after the second pass of the route that stopped, and flat-3 gives setup and hold in func at the slow corner, since its other sessions were not read.
