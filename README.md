@@ -11,7 +11,7 @@ The PE tile gives **SIGNOFF PASS** at the specification's outline goal (tile-sig
 It is the tile of the committed flow (tile-route-4) after the scripted timing ECO on the routed database (`make tile-eco`, tile-eco-1), which read sign-off's own parasitics and swapped 57 cells to another threshold in place, with nothing added, moved or rerouted (runs/tile_route.rst).
 The Vt recovery ECO on the signed-off tile (`make tile-vtr`, tile-vtr-3 at commit 941dd6f) swapped cells to higher thresholds in place, and its own sign-off configuration gives **SIGNOFF PASS** too (tile-vtr-signoff-1 at commit d236784, `signoff/vpe_tile_vtr.toml`, frozen against the closed tile): leakage on the workload at TT fell from 0.136 to 0.087 mW with setup and hold unchanged, and the tile's hand-off views are built from it (`make handoff-tile`).
 The top at its outline goal is routed with no router marker and has had two full sign-off runs; it is not signed off. Its latest run (cluster-signoff-4, flow of commit 15fe9e8, runs/signoff.rst) says OPEN with 26 checks passed, DRC, LVS, routing, macros, IR drop (1.34%), equivalence, gatesim, mutants and the die-area goal among them. Since cluster-signoff-3, the tiles' clock trunk no longer crosses the SRAMs and the hold repair takes margins measured against sign-off (DR-24): hold at SS now passes and the FF hold misses fell from 624 endpoints at -23.3 ps to 215 at -15.6 ps, mostly inputs of PEs 4 and 5, whose trunk legs the router detoured in the channels. The scan output `scan_out[2]` misses setup by 1.9 ps in func mode, 7 clock pins (173.4 ps at TT) and 101 data pins (1.712 ns at worst, on a net routed 526 um for a 93 um span) are over their slew limits. Every miss of the top is listed in `signoff/pending` with its figure.
-A repair ECO with new cells on that routed top did not complete: its detailed route stopped twice on a pin without access point (DRT-1231) and a third time with the machine (cluster-eco-repair-1 to -3, commits ded2e6b to 9cc3ca5). The top's flow now repairs these classes in its own stages ahead of its one detailed route (runs/cluster_route.rst, fifth pass): 45 ps of hold margin at the tiles' clock pins with the platform's hold buffers for the tree stage's repair, a buffer beside each tile output that keeps under 30 ps of setup, and a second slew and hold repair on the global route's final guides. The top was rebuilt with it through its tree (cluster-cts-12, commit 03cfdc9: 5,096 hold buffers, every endpoint within the margins), and its global route then failed (cluster-grt-8, commit 03cfdc9, GRT-0232): the route of the hold buffers that the stage's own repair added overflowed three edges by one track in the channels beside the SRAM row. This pass has no routed database and no sign-off run, and the top's latest sign-off stays cluster-signoff-4.
+A repair ECO with new cells on that routed top did not complete: its detailed route stopped twice on a pin without access point (DRT-1231) and a third time with the machine (cluster-eco-repair-1 to -3, commits ded2e6b to 9cc3ca5). The top's flow now repairs these classes in its own stages ahead of its one detailed route (runs/cluster_route.rst, fifth and sixth passes): 45 ps of hold margin at the tiles' clock pins with the platform's hold buffers for the tree stage's repair, a buffer beside each tile output that keeps under 30 ps of setup, and the global route's repair in its post hook, with hold buffers for its hold repair, a second slew repair on the final guides, and hold buffers at the pin where the repair gave up. The tree stage gave cluster-cts-12 (commit 03cfdc9: 5,096 hold buffers, every endpoint within the margins); the global route with the stage's own repair failed on congestion (cluster-grt-8, GRT-0232), and with the repair in the hook it ended with no overflow (cluster-grt-9, commit c82ed4a, and cluster-grt-9-hold, commit 0eb89b7: setup 0.00 ps at a lockup latch, hold within the margins but 5.35 ps at a tile input, 2 pins over a slew limit, on the guides). Its detailed route (cluster-route-5) is the next record; until it is signed off, the top's latest sign-off stays cluster-signoff-4.
 On a new machine the tile was rebuilt from an empty build folder and repeated every figure, with SIGNOFF PASS at both of its configurations (tile-signoff-5 and tile-vtr-signoff-3, tile flow of 6046fd4 at commit 335ffd3).
 The RTL is frozen (see below).
 
@@ -91,7 +91,7 @@ These are the misses and the work still to come, each with the record that gives
 
 - The tile is signed off with thin margins on its input ports: setup +5.83 ps on the reset input, whose 150 ps capture budget the flow alone did not meet (-17.08 ps before the ECO), and hold +0.57 ps at FF on a scan input. Giving the reset input the 300 ps of the chain inputs is the fix at the cause; it changes the SDC, which every stage of the tile reads, so it waits for the next build of the tile. Flat timing with the top (flat-2) passes at the slow corner and reads the tiles' inputs' hold at FF about 7 ps worse than the top's sign-off does through the tile views.
 - Detailed routing took 65 minutes for the tile (twelve threads, 11.2 CPU hours, tile-route-5) and 1 hour 58 minutes for the latest top (14 threads, 18.0 CPU hours, cluster-route-4; 69 minutes for cluster-route-3). `make signoff` has still not been run end to end as one command; its stages, run one after the other, add up to about 4 hours to the top's sign-off run.
-- The top's hold at FF misses by 15.6 ps on 215 endpoints, mostly inputs of PEs 4 and 5 (cluster-signoff-4); the rebuilt top's flow takes 45 ps of margin at the tiles' pins for it, which sign-off has not yet read, and its global route failed on the channels' congestion with the buffers of that margin (cluster-grt-8). Hold buffers that the global route's repair may take from the platform's HB cells, as the tree stage's does, are the next trial (cluster-grt-t2 has no result yet); fewer cells in the channels beside the SRAM row, or a trunk that the router cannot detour, are the fixes at the cause. Every row leg of the tiles' clock trunk but one was routed 25 to 114 um longer than its pins' span around the full channels, so the tiles' clock pins arrive 15 to 57 ps later at FF than the flow's estimate, and the hold margin of 20 ps at the tiles' pins covered only part (runs/cluster_route.rst, cluster-route-4). The route cannot yet be told to keep the trunk straight: wires laid for the trunk before the global route, or a layer that no signal uses, is the next step and is not done. The ECO's threshold swaps cannot close 215 endpoints.
+- The top's hold at FF misses by 15.6 ps on 215 endpoints, mostly inputs of PEs 4 and 5 (cluster-signoff-4); the rebuilt top's flow takes 45 ps of margin at the tiles' pins for it, which sign-off has not yet read. With the global route's repair in its post hook and the hold buffers free there, the rebuilt top routed globally with no overflow (cluster-grt-9); the run with the slew margin at 20% instead of 40% was still in the incremental route of its timing repair after 1 h 45 min (cluster-grt-t4), so how many cells the channels beside the SRAM row can take is not known. Every row leg of the tiles' clock trunk but one was routed 25 to 114 um longer than its pins' span around the full channels, so the tiles' clock pins arrive 15 to 57 ps later at FF than the flow's estimate, and the hold margin of 20 ps at the tiles' pins covered only part (runs/cluster_route.rst, cluster-route-4). The route cannot yet be told to keep the trunk straight: wires laid for the trunk before the global route, or a layer that no signal uses, is the fix at the cause and is not done. The gated clock's clones in chain stage 6 differ by 90 ps at FF where the balance padding evens them at SS, and two scan inputs there took a hold buffer each at the end of the global route (cluster-grt-9-hold); the tree's balance at the fast corner is not done.
 - Slew at the top got worse in cluster-signoff-4: 101 pins over 0.32 ns at SS, the worst 1.712 ns on a long-wire buffer whose input net was routed 526 um for a 93 um span, and 7 clock pins of the drain merge at 173.4 ps at TT. The detailed route of this pass needed 18 passes (1 hour 58 minutes) with about 9,900 more cells from the hold margins and the wider slew repair after global route; the top's cells crowd the channels beside the tiles and SRAMs (picture above), and those channels are where nets detour. The scan output `scan_out[2]` misses setup by 1.9 ps in func mode. The rebuilt top's global route repairs slew a second time on its final guides, and its tree stage put a buffer beside each of PE 7's scan outputs (scan_out[2] -20.81 to -3.40 ps before setup repair, cluster-cts-12, commit 03cfdc9); neither is read by sign-off yet.
 - The balance padding leaves each SRAM on its free leaf, about 230 ps before its bank registers at SS; the hold repair now covers the read data with a margin (SS hold passes), and the SRAMs' inputs keep 120 ps or more of hold at SS and 28 ps at FF (cluster-signoff-4; plan, Clocking).
 - The tree scripts name each new buffer's output net apart from the buffer, and `make cluster-net-names` renamed nothing on cluster-route-4.
