@@ -144,6 +144,11 @@ The record named in the last column gives the cause and the fix wherever a run d
    cluster-grt-9, c82ed4a, vpe_cluster, "global route, the stage's repair in the post hook: slew without the HB cells, hold with them, slew again after the last incremental route (1 h 37 min at 4 threads)", 0.00, 0.00, -31.3 with the margins, 0, , not read, cluster_route.rst
    cluster-grt-t4, c82ed4a+, vpe_cluster, "trial of cluster-grt-9 with the slew margin at 20% (540 slew buffers, 1,253 hold endpoints; stopped after 1 h 45 min in the incremental route after the timing repair)", , , -25.96 with the margins, , , , cluster_route.rst
    cluster-grt-9-hold, 0eb89b7, vpe_cluster, "the hook's hold buffers by hand on cluster-grt-9's database (2 HB4xp67 at chain stage 6's scan inputs)", 0.00, 0.00, -5.35 with the margins, 0, , not read, cluster_route.rst
+   cluster-route-5, 0eb89b7, vpe_cluster, "routed (14 threads, 2 h 7 min, 21 passes)", , , , 0, 0 (router), , cluster_route.rst
+   cluster-eco-parasitics-3, 0eb89b7, vpe_cluster, "sign-off's parasitics of cluster-route-5 for the ECO (pass)", , , , , , , cluster_route.rst
+   cluster-eco-11, 0eb89b7, vpe_cluster, "timing ECO, threshold swaps on cluster-route-5 (27 cells)", 0.00, , -16.92, 0, 0, , cluster_route.rst
+   cluster-signoff-5, 0eb89b7 (cluster-eco-11), vpe_cluster, "sign-off (OPEN: hold at FF on 12 endpoints and at TT on 1, clock-pin slew on 32 pins, slew on 2 pins; 26 passed)", 0.00, , -16.93, 0, 0, "8,492.5", signoff.rst
+   cluster-vtr-3, 0eb89b7, vpe_cluster, "Vt recovery on cluster-eco-11 (top's own leakage -19.6%, RVT 91.23%)", , , , , , , signoff.rst
 
 Runs cluster-eco-repair-1 and cluster-eco-repair-2 give the detailed router's markers after the second pass of the route that stopped, and flat-3 gives setup and hold in func at the slow corner, since its other sessions were not read.
 Runs cluster-place-8 to cluster-cts-8 give the flow's own figures after each stage (after repair for the trees), and cluster-grt-5 the project's reading of the globally routed database with wires estimated from the route guides, over both corners; cluster-cts-6 and cluster-cts-7 went on to global route only until the next tree was ready. Run tile-vtr-4 repeated tile-vtr-3 on unchanged inputs but a comment, and wrote views identical byte for byte.

@@ -4,6 +4,34 @@ Sign-off runs
 Each level was run through the full ``signoff run`` on its routed database, with ``--record``, which wrote ``runs/signoff.csv``.
 The verdicts and every miss are below, and each miss stands in ``signoff/pending`` with its figure.
 
+Top with the global route's repair in its hook (cluster-signoff-5)
+-------------------------------------------------------------------
+
+``signoff run signoff/vpe_cluster.toml --record -j 8`` ran every check on the closed top (the ``eco`` variant of cluster-route-5 after cluster-eco-11; flow of commit 0eb89b7) from 20:31 to 21:38, beside the top's Vt recovery and its sign-off run, against the tile's runs tile-signoff-5 and tile-vtr-signoff-3, and ended::
+
+    SIGNOFF OPEN vpe_cluster (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+============================== =================== ==========================================================
+Figure                         Specification       cluster-signoff-5
+============================== =================== ==========================================================
+Die                            148,800 um2 at most 425.744 x 348.952 um, 148,564 um2 (goals pass)
+Setup WNS                      0 or better         0.00 ps at SS (a lockup latch's borrowed time); no endpoint misses in either mode at any corner
+Hold WNS                       0 or better         +10.2 ps at SS, -4.5 ps at TT (1 endpoint), -16.9 ps at FF (12 endpoints)
+Clock-pin slew, typical        60 ps at most       79.2 ps on 32 of 13,408 pins
+Slew, slow corner              0.32 ns at most     2 pins over (one net), worst 0.3699 ns
+Static IR drop                 2.0% at most        1.34% (9.40 mV) on VDD
+Power, workload                                    151.2 mW
+DRC markers judged             0                   0 on 301 of 1,505 windows (276,318 in classes that stock blocks break, not judged)
+LVS                            clean               clean (metal and vias traced to the cells' pins)
+Router markers                 0                   0
+Mutants caught                 85%, control 70%    pass (one control survivor, PE 6's read arbiter)
+============================== =================== ==========================================================
+
+Against cluster-signoff-4: the FF hold misses fell from 215 endpoints at -15.6 ps to 12 at -16.9 ps, and none is a tile's input any more; every one runs from fill distribution stage 1 into feeder 1's held fill registers (``u_fill_dist/stage[1].row[2]`` to ``u_feeder1/fill_held_row[2]`` at worst), and one of them misses by 4.5 ps at TT as well.
+The output setup miss of ``scan_out[2]`` is gone, the slew misses fell from 101 pins (worst 1.712 ns) to 2 pins of one net in chain stage 3 (0.3699 ns), and the clock-pin slew from 173.4 ps on 7 pins to 79.2 ps on 32, worst on a leaf of the drain merge's PE 1 buffer, whose clock nets the global route's last incremental route took off their non-default rule (GRT-0273).
+Each miss stands in ``signoff/pending``.
+The clock skew and insertion figures of the clocks check are not quoted here, since the run printed only the failed items.
+
 Top with the new trunk and hold margins (cluster-signoff-4)
 -----------------------------------------------------------
 
