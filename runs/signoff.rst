@@ -28,7 +28,7 @@ Mutants caught                 85%, control 70%    pass (one control survivor, P
 ============================== =================== ==========================================================
 
 Against cluster-signoff-4: the FF hold misses fell from 215 endpoints at -15.6 ps to 12 at -16.9 ps, and none is a tile's input any more; every one runs from fill distribution stage 1 into feeder 1's held fill registers (``u_fill_dist/stage[1].row[2]`` to ``u_feeder1/fill_held_row[2]`` at worst), and one of them misses by 4.5 ps at TT as well.
-The output setup miss of ``scan_out[2]`` is gone, the slew misses fell from 101 pins (worst 1.712 ns) to 2 pins of one net in chain stage 3 (0.3699 ns), and the clock-pin slew from 173.4 ps on 7 pins to 79.2 ps on 32, worst on a leaf of the drain merge's PE 1 buffer (``clknet_2_1__leaf_u_drain_merge/pe_buffer[1].slot[4].gated_clk_clone3``), which the global route's hook had already listed on its guides at 85.5 ps among 80 register clock pins over 50 ps: nothing in the flow repairs a leaf's slew after the tree.
+The output setup miss of ``scan_out[2]`` is gone, the slew misses fell from 101 pins (worst 1.712 ns) to 2 pins of one net in chain stage 3 (0.3699 ns), and the clock-pin slew from 173.4 ps on 7 pins to 79.2 ps on 32, worst on a leaf of the drain merge's PE 1 buffer (``clknet_2_1__leaf_u_drain_merge/pe_buffer[1].slot[4].gated_clk_clone3``), which the global route's hook had already listed on its guides at 85.5 ps among 80 register clock pins over 50 ps: no stage after the tree repairs a clock leaf's slew, and only the repair ECO routes such leaves again.
 Each miss stands in ``signoff/pending``.
 The clock skew and insertion figures of the clocks check are not quoted here, since the run printed only the failed items.
 
