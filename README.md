@@ -4,14 +4,14 @@ Sonorant-VPE is the stream-triggered vector PE cluster of a CGRA inference accel
 Eight hardened PE tiles (`vpe_tile`) sit in a top level (`vpe_cluster`) with one 256 x 128 operand SRAM per PE, a bank feeder per SRAM, an activation and result chain, a drain merge, a fill distribution bus and a 32-bit APB configuration port.
 Each PE runs six hardware contexts that issue 16-lane INT8 dot products (reduced to saturating INT32) and elementwise add, max and ReLU.
 
-![Routed cluster top at the outline goal (cluster-route-4, flow of commit 15fe9e8; macros grey)](runs/vpe_cluster_routed.png)
+![Routed cluster top at the outline goal (cluster-route-5, flow of commit 0eb89b7; macros grey)](runs/vpe_cluster_routed.png)
 
 **Status: the tile is signed off; the top is not.**
 The PE tile gives **SIGNOFF PASS** at the specification's outline goal (tile-signoff-3 at commit cd9da07, runs/signoff.rst): 94.176 x 112.860 um (10,629 um2 against 10,650), setup +5.83 ps and hold +0.57 ps over SS, TT and FF in both modes, 27 checks passed, DRC, LVS, IR drop, gatesim, equivalence and mutants among them.
 It is the tile of the committed flow (tile-route-4) after the scripted timing ECO on the routed database (`make tile-eco`, tile-eco-1), which read sign-off's own parasitics and swapped 57 cells to another threshold in place, with nothing added, moved or rerouted (runs/tile_route.rst).
 The Vt recovery ECO on the signed-off tile (`make tile-vtr`, tile-vtr-3 at commit 941dd6f) swapped cells to higher thresholds in place, and its own sign-off configuration gives **SIGNOFF PASS** too (tile-vtr-signoff-1 at commit d236784, `signoff/vpe_tile_vtr.toml`, frozen against the closed tile): leakage on the workload at TT fell from 0.136 to 0.087 mW with setup and hold unchanged, and the tile's hand-off views are built from it (`make handoff-tile`).
-The top at its outline goal is routed with no router marker and has had two full sign-off runs; it is not signed off. Its latest run (cluster-signoff-4, flow of commit 15fe9e8, runs/signoff.rst) says OPEN with 26 checks passed, DRC, LVS, routing, macros, IR drop (1.34%), equivalence, gatesim, mutants and the die-area goal among them. Since cluster-signoff-3, the tiles' clock trunk no longer crosses the SRAMs and the hold repair takes margins measured against sign-off (DR-24): hold at SS now passes and the FF hold misses fell from 624 endpoints at -23.3 ps to 215 at -15.6 ps, mostly inputs of PEs 4 and 5, whose trunk legs the router detoured in the channels. The scan output `scan_out[2]` misses setup by 1.9 ps in func mode, 7 clock pins (173.4 ps at TT) and 101 data pins (1.712 ns at worst, on a net routed 526 um for a 93 um span) are over their slew limits. Every miss of the top is listed in `signoff/pending` with its figure.
-A repair ECO with new cells on that routed top did not complete: its detailed route stopped twice on a pin without access point (DRT-1231) and a third time with the machine (cluster-eco-repair-1 to -3, commits ded2e6b to 9cc3ca5). The top's flow now repairs these classes in its own stages ahead of its one detailed route (runs/cluster_route.rst, fifth and sixth passes): 45 ps of hold margin at the tiles' clock pins with the platform's hold buffers for the tree stage's repair, a buffer beside each tile output that keeps under 30 ps of setup, and the global route's repair in its post hook, with hold buffers for its hold repair, a second slew repair on the final guides, and hold buffers at the pin where the repair gave up. The tree stage gave cluster-cts-12 (commit 03cfdc9: 5,096 hold buffers, every endpoint within the margins); the global route with the stage's own repair failed on congestion (cluster-grt-8, GRT-0232), and with the repair in the hook it ended with no overflow (cluster-grt-9, commit c82ed4a, and cluster-grt-9-hold, commit 0eb89b7: setup 0.00 ps at a lockup latch, hold within the margins but 5.35 ps at a tile input, 2 pins over a slew limit, on the guides). Its detailed route (cluster-route-5) is the next record; until it is signed off, the top's latest sign-off stays cluster-signoff-4.
+The top at its outline goal is routed with no router marker and has had three full sign-off runs; it is not signed off. It was rebuilt from its placement with the stages' repair of the fifth and sixth passes (runs/cluster_route.rst): 45 ps of hold margin at the tiles' clock pins with the platform's hold buffers for the tree stage's repair, a buffer beside each tile output that keeps under 30 ps of setup, and the global route's repair in its post hook, with hold buffers for its hold repair, a second slew repair on the final guides and hold buffers at the pin where the repair gave up. The global route with the stage's own repair had failed on congestion (cluster-grt-8, GRT-0232); with the repair in the hook it ended with no overflow (cluster-grt-9, commit c82ed4a; cluster-grt-9-hold, commit 0eb89b7), and the detailed route ended with no marker after 21 passes in 2 h 7 min on 14 threads (cluster-route-5). Its latest sign-off run (cluster-signoff-5, flow of commit 0eb89b7, after the timing ECO cluster-eco-11, runs/signoff.rst) says OPEN with 26 checks passed, DRC, LVS, routing, macros, IR drop (1.34%), equivalence, gatesim, mutants and the die-area goal among them. Setup passes at every corner in both modes. Against cluster-signoff-4 the FF hold misses fell from 215 endpoints at -15.6 ps to 12 at -16.9 ps, none of them a tile's input: all run from fill distribution stage 1 into feeder 1, and one also misses by 4.5 ps at TT. 32 clock pins of the drain merge and fill distribution are at up to 79.2 ps at TT (173.4 ps on 7 pins before), and 2 data pins of one net at 0.3699 ns (101 pins to 1.712 ns before). Every miss of the top is listed in `signoff/pending` with its figure.
+A repair ECO with new cells on the routed top (`make cluster-eco-repair`) mends these classes; its runs on cluster-route-4 did not complete, since their detailed route stopped twice on a pin without access point (DRT-1231) and a third time with the machine (cluster-eco-repair-1 to -3, commits ded2e6b to 9cc3ca5), and its run on cluster-route-5 (cluster-eco-repair-4: 34 cells new and 8 resized, 1,005 nets routed again) is the next record.
 On a new machine the tile was rebuilt from an empty build folder and repeated every figure, with SIGNOFF PASS at both of its configurations (tile-signoff-5 and tile-vtr-signoff-3, tile flow of 6046fd4 at commit 335ffd3).
 The RTL is frozen (see below).
 
@@ -23,21 +23,21 @@ The RTL is frozen (see below).
 | Sustained forwarding issue rate, PEs 1 to 7 | 900 or more | 999 | tile-signoff-1, commit 64f27f9 (bench `test=forward`) |
 | Tile setup, all corners | 0 or better | +5.83 ps at SS (`rst_n` into `last_pe`), +42.36 ps TT, +63.21 ps FF | tile-signoff-3, tile flow of 788eb1a with the ECO of 3df6963 |
 | Tile hold, all corners | 0 or better | +0.57 ps FF (a scan input), +3.35 ps TT, +5.92 ps SS | tile-signoff-3 (cd9da07) |
-| Top setup and hold | 0 or better | setup +10.1 ps at SS between registers, -1.9 ps on the output `scan_out[2]` in func (**miss**); hold +0.27 ps SS, -15.6 ps FF on 215 endpoints (**miss**) | cluster-signoff-4, commit 15fe9e8 |
+| Top setup and hold | 0 or better | setup 0.00 ps at SS (a lockup latch's borrowed time), no endpoint misses in either mode at any corner; hold +10.2 ps SS, -4.5 ps TT on 1 endpoint and -16.9 ps FF on 12 endpoints into feeder 1 (**miss**) | cluster-signoff-5, flow of commit 0eb89b7 |
 | Flat timing, both levels | 0 or better | setup +8.8 ps (SS), hold -22.7 ps at FF (**miss**, the tiles' inputs) | flat-2, commit 15fe9e8 |
 | Tile static IR drop | 1.0% | 0.20% (1.42 mV) | tile-signoff-3 (cd9da07) |
-| Top static IR drop | 2.0% | 1.34% (9.41 mV) on VDD and 1.19% (8.36 mV) on VSS, at 56 VDD and 48 VSS bumps of the current die | cluster-signoff-4, commit 15fe9e8 |
+| Top static IR drop | 2.0% | 1.34% (9.40 mV) on VDD at the bump points of the current die | cluster-signoff-5 (0eb89b7) |
 | Tile cells, `CONTEXTS` = 6 | about 34,000 planned (setting 48,000, size check at 1.5 times) | 33,938 synthesized, 36,575 placed | tile-signoff-1, commit 64f27f9 |
 | Top's own cells at synthesis | about 32,000 planned (setting 28,000, size check at 1.5 times) | 32,029 | cluster-synth-1, commit eba0302 |
 | Tile outline | 10,650 um2 at most, height 1.2 x width | 94.176 x 112.860 um, 10,629 um2, 61.6% utilized (goal check passes) | tile-signoff-3 (cd9da07) |
 | Top die, channels | 148,800 um2 at most, channels of 10 um at most | 425.744 x 348.952 um, 148,564 um2 (goal check passes), channels 9.808 um as drawn | cluster-signoff-4 (15fe9e8) |
 | Tile clock skew, slow corner | 58.8 ps at port registers (aim 30 ps over every register) | 31.3 ps over every register, 15.5 ps at port registers, clock-pin slew 25.6 ps at TT | tile-signoff-3 (cd9da07) |
-| Top clock skew, slow corner | 58.8 ps at port registers (aim 50 ps) | port-register skew 38.4 ps (passes); 273.0 ps of clock skew as sign-off reads it; clock-pin slew 173.4 ps at TT on 7 pins (**miss**) | cluster-signoff-4 (15fe9e8) |
-| Vt mix per level | RVT 30% or more, SLVT 35% or less | tile RVT 90.07%, SLVT 6.30% after recovery (`make vt-share`); top RVT 92.25%, SLVT 0% after recovery | tile-vtr-3 (941dd6f); cluster-vtr-2 (15fe9e8) |
+| Top clock skew, slow corner | 58.8 ps at port registers (aim 50 ps) | clocks check: port-register skew passes; clock-pin slew 79.2 ps at TT on 32 of 13,408 pins (**miss**); 273.0 ps of clock skew in cluster-signoff-4, not printed by cluster-signoff-5 | cluster-signoff-5 (0eb89b7) |
+| Vt mix per level | RVT 30% or more, SLVT 35% or less | tile RVT 90.07%, SLVT 6.30% after recovery (`make vt-share`); top RVT 91.23%, SLVT 0% after recovery | tile-vtr-3 (941dd6f); cluster-vtr-3 (0eb89b7) |
 | Tile leakage, workload at TT | recovered by the Vt ECO | 0.1357 mW closed, 0.0871 mW recovered (-35.8%); total power 9.95 to 9.80 mW | tile-signoff-3 (cd9da07), tile-vtr-signoff-1 (d236784) |
-| DRC and LVS | clean | tile clean (DRC on 36 of 120 windows); top DRC and LVS clean | tile-signoff-3 (cd9da07); cluster-signoff-4 (15fe9e8) |
+| DRC and LVS | clean | tile clean (DRC on 36 of 120 windows); top DRC (301 of 1,505 windows) and LVS clean | tile-signoff-3 (cd9da07); cluster-signoff-5 (0eb89b7) |
 | Coverage of lines and branches | 90% | 100% and 100% at both levels | tile-signoff-1 (64f27f9), CI of 488d109 |
-| Mutants caught | 85%, 70% in control | tile 30 of 30, 19 of 20; top 30 of 30, 19 of 20 | bench of 488d109; top in cluster-signoff-4 (15fe9e8) |
+| Mutants caught | 85%, 70% in control | tile 30 of 30, 19 of 20; top: the mutants check passes with one survivor, in control (PE 6's read arbiter) | bench of 488d109; top in cluster-signoff-5 (0eb89b7) |
 
 ## RTL freeze
 
@@ -90,9 +90,9 @@ Keep `build/` as a link to a folder outside the checkout if you want results to 
 These are the misses and the work still to come, each with the record that gives its figure.
 
 - The tile is signed off with thin margins on its input ports: setup +5.83 ps on the reset input, whose 150 ps capture budget the flow alone did not meet (-17.08 ps before the ECO), and hold +0.57 ps at FF on a scan input. Giving the reset input the 300 ps of the chain inputs is the fix at the cause; it changes the SDC, which every stage of the tile reads, so it waits for the next build of the tile. Flat timing with the top (flat-2) passes at the slow corner and reads the tiles' inputs' hold at FF about 7 ps worse than the top's sign-off does through the tile views.
-- Detailed routing took 65 minutes for the tile (twelve threads, 11.2 CPU hours, tile-route-5) and 1 hour 58 minutes for the latest top (14 threads, 18.0 CPU hours, cluster-route-4; 69 minutes for cluster-route-3). `make signoff` has still not been run end to end as one command; its stages, run one after the other, add up to about 4 hours to the top's sign-off run.
-- The top's hold at FF misses by 15.6 ps on 215 endpoints, mostly inputs of PEs 4 and 5 (cluster-signoff-4); the rebuilt top's flow takes 45 ps of margin at the tiles' pins for it, which sign-off has not yet read. With the global route's repair in its post hook and the hold buffers free there, the rebuilt top routed globally with no overflow (cluster-grt-9); the run with the slew margin at 20% instead of 40% was still in the incremental route of its timing repair after 1 h 45 min (cluster-grt-t4), so how many cells the channels beside the SRAM row can take is not known. Every row leg of the tiles' clock trunk but one was routed 25 to 114 um longer than its pins' span around the full channels, so the tiles' clock pins arrive 15 to 57 ps later at FF than the flow's estimate, and the hold margin of 20 ps at the tiles' pins covered only part (runs/cluster_route.rst, cluster-route-4). The route cannot yet be told to keep the trunk straight: wires laid for the trunk before the global route, or a layer that no signal uses, is the fix at the cause and is not done. The gated clock's clones in chain stage 6 differ by 90 ps at FF where the balance padding evens them at SS, and two scan inputs there took a hold buffer each at the end of the global route (cluster-grt-9-hold); the tree's balance at the fast corner is not done.
-- Slew at the top got worse in cluster-signoff-4: 101 pins over 0.32 ns at SS, the worst 1.712 ns on a long-wire buffer whose input net was routed 526 um for a 93 um span, and 7 clock pins of the drain merge at 173.4 ps at TT. The detailed route of this pass needed 18 passes (1 hour 58 minutes) with about 9,900 more cells from the hold margins and the wider slew repair after global route; the top's cells crowd the channels beside the tiles and SRAMs (picture above), and those channels are where nets detour. The scan output `scan_out[2]` misses setup by 1.9 ps in func mode. The rebuilt top's global route repairs slew a second time on its final guides, and its tree stage put a buffer beside each of PE 7's scan outputs (scan_out[2] -20.81 to -3.40 ps before setup repair, cluster-cts-12, commit 03cfdc9); neither is read by sign-off yet.
+- Detailed routing took 65 minutes for the tile (twelve threads, 11.2 CPU hours, tile-route-5) and 2 hours 7 minutes for the latest top (14 threads, 21.4 CPU hours, 21 passes, cluster-route-5). `make signoff` has still not been run end to end as one command; in this session the top took 1 h 37 min of global route (cluster-grt-9, four threads), 2 h 7 min of detailed route, 11 min of ECO and 67 min of sign-off at eight jobs, so the whole build with the tile's 1 h 55 min and its sign-off beside the top is about 7 hours, over the 6 hours asked.
+- The top's hold at FF misses by 16.9 ps on 12 endpoints, all from fill distribution stage 1 into feeder 1's held fill registers, and by 4.5 ps at TT on one of them (cluster-signoff-5); the cause is not read yet. The tiles' inputs, which made 197 of cluster-signoff-4's 215 misses, now pass with the 45 ps margin at the tiles' clock pins. The global route with its repair in the post hook had no overflow with the slew repair at 60% of the limit (cluster-grt-9); the same stage at 80% was still in the incremental route of its timing repair after 1 h 45 min (cluster-grt-t4), so how many cells the channels beside the SRAM row can take is not known. The tiles' clock trunk is still routed around the full channels (cluster-route-4: row legs 25 to 114 um longer than their pins' span), and the hold margin covers it; wires laid for the trunk before the global route, or a layer that no signal uses, is the fix at the cause and is not done. The gated clock's clones in chain stage 6 differ by 90 ps at FF where the balance padding evens them at SS, and two scan inputs there took a hold buffer each at the end of the global route (cluster-grt-9-hold); the tree's balance at the fast corner is not done.
+- Slew at the top: 2 pins of one net in chain stage 3 at 0.3699 ns against 0.32 ns at SS, and 32 register clock pins of the drain merge and fill distribution at up to 79.2 ps against 60 ps at TT (cluster-signoff-5); the global route's hook listed 80 register clock pins over 50 ps on its guides (worst 86.9 ps), and no stage after the tree repairs a clock leaf's slew. The repair ECO (`make cluster-eco-repair`) routes such leaves again and repairs slew and hold with new cells; on cluster-route-4 its detailed route never completed.
 - The balance padding leaves each SRAM on its free leaf, about 230 ps before its bank registers at SS; the hold repair now covers the read data with a margin (SS hold passes), and the SRAMs' inputs keep 120 ps or more of hold at SS and 28 ps at FF (cluster-signoff-4; plan, Clocking).
 - The tree scripts name each new buffer's output net apart from the buffer, and `make cluster-net-names` renamed nothing on cluster-route-4.
 - The bump feed points are written from the current floorplan (`make cluster-bumps`, pads kept on the die); the full run cluster-signoff-4 passed the ir check with them (1.34% on VDD).
