@@ -278,6 +278,22 @@ In func at the slow corner it read setup WNS -2.7 ps (TNS -19.6 ps) and hold WNS
 The other mode and corners of that run were not read.
 The scan shift simulation of the same recovered top's netlist with the recovered tile's (run scan-sim-top-4, commit 9cc3ca5) was stopped by a machine shutdown after 8,000 of its 21,456 shifts, and it has no result.
 
+Run flat-4 (flow of commit 0eb89b7) timed the closed top of cluster-signoff-5 (the ``eco`` variant of cluster-route-5, its netlist and SPEF from that run's folder) with the tile of tile-vtr-signoff-3 (``make flat-timing SIGNOFF_CLUSTER_OUT=build/signoff/vpe_cluster``), since the recovered top's sign-off run had not yet written its parasitics::
+
+    flat_timing: func at the slow corner
+    flat_timing: setup WNS -24.2 ps TNS -1660.4 ps, hold WNS 10.2 ps TNS 0.0 ps
+    flat_timing: FAIL (func, slow)
+    flat_timing: func at the fast corner
+    flat_timing: setup WNS 192.2 ps TNS 0.0 ps, hold WNS -16.9 ps TNS -70.1 ps
+    flat_timing: FAIL (func, fast)
+    flat_timing: setup WNS 461.7 ps TNS 0.0 ps, hold WNS 21.4 ps TNS 0.0 ps
+    flat_timing: PASS (shift, slow)
+    flat_timing: setup WNS 723.1 ps TNS 0.0 ps, hold WNS 0.2 ps TNS 0.0 ps
+    flat_timing: PASS (shift, fast)
+
+The fast corner's hold miss in func equals sign-off's through the tile views (-16.9 ps, TNS -70.1 against -70.05 ps, feeder 1's held fill registers), so the tiles' inputs no longer read worse flat.
+The slow corner's setup miss is the input port ``drain_ready`` into the drain merge's output queue (``u_drain_merge/output_entry0[125]``): its external delay counts from a register clock pin inside PE 5 (655.7 ps at SS flat), while sign-off through the views, which passes every setup path, counts it from the tile's view; the worst paths are all of this port, and why the two readings of its reference differ by about 24 ps is not traced yet.
+
 Vt recovery configurations
 --------------------------
 
