@@ -137,7 +137,7 @@ Test names are runs of the cluster testbench.
    * - DR-25
      - The top's repair stopped short of what sign-off reads: the 20 ps hold margin at the tiles' clock pins left -15.6 ps at FF on 215 endpoints, the global route's stage repaired slew once, before the incremental routes of its timing repair, and left 101 pins over the slew limit, and PE 7's ``scan_out[2]`` drove its long wire from the tile's own pin and missed its output budget by 1.9 ps (cluster-signoff-4). A repair with new cells on the routed top did not complete its reroute (cluster-eco-repair-1 to -3).
      - serious
-     - The repair moves into the flow's stages: 45 ps of hold margin at the tiles' clock pins (the 20 ps, the 15.6 ps missed and flat timing's 7.1 ps), with the platform's hold buffers free for the tree stage's repair; a buffer beside each tile output that keeps under 30 ps of setup after the tree's repair; and a second repair of slew, capacitance and hold on the global route's final guides.
-     - cluster-cts-12: 5,096 hold buffers, every endpoint within its margin, 8 isolation buffers; cluster-grt-8 failed on three edges of congestion (GRT-0232) after the global route's own hold repair, so the top's next sign-off run (slack, electrical) is still to come
+     - The repair moves into the flow's stages: 45 ps of hold margin at the tiles' clock pins (the 20 ps, the 15.6 ps missed and flat timing's 7.1 ps), with the platform's hold buffers free for the tree stage's repair; a buffer beside each tile output that keeps under 30 ps of setup after the tree's repair; and the global route's repair in its post hook, where hold repair may take the hold buffers and slew repair may not, with a second slew repair on the final guides and hold buffers at the pin where the hold repair gives up.
+     - cluster-cts-12: 5,096 hold buffers, every endpoint within its margin, 8 isolation buffers; cluster-grt-8 failed on three edges of congestion (GRT-0232) after the global route's own hold repair, and cluster-grt-9 with the repair in the hook had no overflow; cluster-signoff-5 (OPEN): setup passes, FF hold misses 12 endpoints at -16.9 ps (none a tile's input; 215 in cluster-signoff-4), 2 slew pins (101 before), 32 clock pins at 79.2 ps at TT (7 at 173.4 ps before), so the row stays open
 
 While a row's test or run fails, it is listed as a miss in ``tb/pending`` or ``signoff/pending``.

@@ -24,7 +24,7 @@ The RTL is frozen (see below).
 | Tile setup, all corners | 0 or better | +5.83 ps at SS (`rst_n` into `last_pe`), +42.36 ps TT, +63.21 ps FF | tile-signoff-3, tile flow of 788eb1a with the ECO of 3df6963 |
 | Tile hold, all corners | 0 or better | +0.57 ps FF (a scan input), +3.35 ps TT, +5.92 ps SS | tile-signoff-3 (cd9da07) |
 | Top setup and hold | 0 or better | setup 0.00 ps at SS (a lockup latch's borrowed time), no endpoint misses in either mode at any corner; hold +10.2 ps SS, -4.5 ps TT on 1 endpoint and -16.9 ps FF on 12 endpoints into feeder 1 (**miss**) | cluster-signoff-5, flow of commit 0eb89b7 |
-| Flat timing, both levels | 0 or better | setup +8.8 ps (SS), hold -22.7 ps at FF (**miss**, the tiles' inputs) | flat-2, commit 15fe9e8 |
+| Flat timing, both levels | 0 or better | shift passes at both corners; func setup -24.2 ps at SS on the `drain_ready` input (**miss**), hold -16.9 ps at FF into feeder 1 (**miss**, as sign-off reads it) | flat-4, flow of commit 0eb89b7 |
 | Tile static IR drop | 1.0% | 0.20% (1.42 mV) | tile-signoff-3 (cd9da07) |
 | Top static IR drop | 2.0% | 1.34% (9.40 mV) on VDD at the bump points of the current die | cluster-signoff-5 (0eb89b7) |
 | Tile cells, `CONTEXTS` = 6 | about 34,000 planned (setting 48,000, size check at 1.5 times) | 33,938 synthesized, 36,575 placed | tile-signoff-1, commit 64f27f9 |
@@ -96,7 +96,7 @@ These are the misses and the work still to come, each with the record that gives
 - The balance padding leaves each SRAM on its free leaf, about 230 ps before its bank registers at SS; the hold repair now covers the read data with a margin (SS hold passes), and the SRAMs' inputs keep 120 ps or more of hold at SS and 28 ps at FF (cluster-signoff-4; plan, Clocking).
 - The tree scripts name each new buffer's output net apart from the buffer, and `make cluster-net-names` renamed nothing on cluster-route-4.
 - The bump feed points are written from the current floorplan (`make cluster-bumps`, pads kept on the die); the full run cluster-signoff-4 passed the ir check with them (1.34% on VDD).
-- Flat timing of the closed top with the recovered tile (flat-2) passes at the slow corner in both modes and fails hold at FF (-22.7 ps, the tiles' inputs, about 7 ps worse than through the views); the scan shift simulation of the top passes (scan-sim-top-3). Both ran on cluster-signoff-4's netlists, not on the recovered top's. Flat timing of the recovered top (flat-3, commit 9cc3ca5) read setup -2.7 ps in func at the slow corner before the machine was lost, and its other modes and corners and the recovered top's scan simulation have no result (runs/checks.rst).
+- Flat timing of the closed top of cluster-signoff-5 with the recovered tile (flat-4) passes in shift at both corners; in func it reads the FF hold misses as sign-off does (-16.9 ps into feeder 1), so the tiles' inputs no longer read worse flat, and a setup miss at SS of -24.2 ps on the input `drain_ready` into the drain merge's output queue, whose external delay counts from a register clock pin inside PE 5 flat and from the tile's view in sign-off; the gap is not traced yet. flat-4 timed the closed top, not the recovered one, since the recovered top's run had not written its parasitics. The scan shift simulation of the rebuilt top is in runs/checks.rst (scan-sim-top-5).
 - Vt recovery is signed off at the tile only. The top's recovery (`make cluster-vtr`, cluster-vtr-2 on the latest top) cut the top's own standard-cell leakage by 18.6% with nothing moved (frozen check passed), and its sign-off run (cluster-vtr-signoff-2) is OPEN on the closed top's misses. The recovery chooses its swaps in func mode and keeps 17 ps of setup there, because the shift mode's port reference arrives 6.3 ps earlier on the tile; this offset was measured on the tile and is not derived for the top. The Vt-mix goals cannot be given to the sign-off command, which has no figure per threshold, so `make vt-share` judges them.
 - `make handoff` builds the tile's views (`make handoff-tile`) and fails on the top's, which do not exist yet. Release 1.0 is not named, since the top is not signed off.
 - Two mutants survive: one changes the order of reads between contexts, which the interface leaves free, and one changes PE 6's read arbiter in the same way. The clock-gate mutant that zero-delay simulation could not see is now caught by test-enable pulses between the clock's edges (runs/bench.rst).
