@@ -294,6 +294,12 @@ Run flat-4 (flow of commit 0eb89b7) timed the closed top of cluster-signoff-5 (t
 The fast corner's hold miss in func equals sign-off's through the tile views (-16.9 ps, TNS -70.1 against -70.05 ps, feeder 1's held fill registers), so the tiles' inputs no longer read worse flat.
 The slow corner's setup miss is the input port ``drain_ready`` into the drain merge's output queue (``u_drain_merge/output_entry0[125]``): its external delay counts from a register clock pin inside PE 5 (655.7 ps at SS flat), while sign-off through the views, which passes every setup path, counts it from the tile's view; the worst paths are all of this port, and why the two readings of its reference differ by about 24 ps is not traced yet.
 
+The scan shift simulation of the same closed top's netlist with the recovered tile's (run scan-sim-top-5, ``make scan-sim SCAN_LEVEL=cluster SCAN_NETLIST=build/signoff/vpe_cluster/layout/final.v SCAN_TILE_NETLIST=build/signoff/vpe_tile_vtr/layout/final.v``) passed::
+
+    scan_sim: all 85648 scan flops are on the 9 chains
+    scan_sim: simulated in 44 s
+    scan_sim: PASS, 9 chains of vpe_cluster
+
 Vt recovery configurations
 --------------------------
 

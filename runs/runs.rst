@@ -150,6 +150,7 @@ The record named in the last column gives the cause and the fix wherever a run d
    cluster-signoff-5, 0eb89b7 (cluster-eco-11), vpe_cluster, "sign-off (OPEN: hold at FF on 12 endpoints and at TT on 1, clock-pin slew on 32 pins, slew on 2 pins; 26 passed)", 0.00, , -16.93, 0, 0, "8,492.5", signoff.rst
    cluster-vtr-3, 0eb89b7, vpe_cluster, "Vt recovery on cluster-eco-11 (top's own leakage -19.6%, RVT 91.23%)", , , , , , , signoff.rst
    flat-4, 0eb89b7, both, "flat timing of cluster-signoff-5's top with tile-vtr-signoff-3's tile (shift passes; func fails setup at SS on drain_ready and hold at FF into feeder 1)", -24.2, -1660.4, -16.9, , , , checks.rst
+   scan-sim-top-5, 0eb89b7, vpe_cluster, "scan shift (netlist of cluster-signoff-5 with the recovered tile's), pass", , , , , , , checks.rst
 
 Runs cluster-eco-repair-1 and cluster-eco-repair-2 give the detailed router's markers after the second pass of the route that stopped, and flat-3 gives setup and hold in func at the slow corner, since its other sessions were not read.
 Runs cluster-place-8 to cluster-cts-8 give the flow's own figures after each stage (after repair for the trees), and cluster-grt-5 the project's reading of the globally routed database with wires estimated from the route guides, over both corners; cluster-cts-6 and cluster-cts-7 went on to global route only until the next tree was ready. Run tile-vtr-4 repeated tile-vtr-3 on unchanged inputs but a comment, and wrote views identical byte for byte.
