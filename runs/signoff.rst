@@ -32,6 +32,19 @@ The output setup miss of ``scan_out[2]`` is gone, the slew misses fell from 101 
 Each miss stands in ``signoff/pending``.
 The clock skew and insertion figures of the clocks check are not quoted here, since the run printed only the failed items.
 
+Recovered rebuilt top (cluster-vtr-3, cluster-vtr-signoff-3)
+-------------------------------------------------------------
+
+``make cluster-vtr`` recovered the closed top of cluster-signoff-5 (run cluster-vtr-3, flow of commit 0eb89b7) in 26 minutes beside that sign-off run: 5,576 cells swapped in 11 batches with 2 swaps rolled back, the top's own standard-cell leakage at TT fell from 0.02084 to 0.01676 mW in the script's sum (-19.6%), and RVT rose from 79.44% to 91.23% of the top's 47,263 cells, with no SLVT.
+``signoff run signoff/vpe_cluster_vtr.toml --record -j 6`` started at 20:57; its checks up to the DRC read as follows, and the DRC was still running when this record was written::
+
+    PASS lock, size, placement, design, structure, grid, crossings, parasitics, equiv, corners, frozen, coverage, rtl,
+         exceptions, constrained, sdc, bench, lvs, macros, power, routing, ir, gatesim, mutants
+    OPEN electrical, slack, clocks
+
+The frozen check passed all 24 items against the closed top, and slack, clocks and electrical read the closed top's misses.
+The run read ``signoff/pending`` as it stood before this pass's rows were written, so its notes quote cluster-signoff-4's figures.
+
 Top with the new trunk and hold margins (cluster-signoff-4)
 -----------------------------------------------------------
 

@@ -97,6 +97,6 @@ These are the misses and the work still to come, each with the record that gives
 - The tree scripts name each new buffer's output net apart from the buffer, and `make cluster-net-names` renamed nothing on cluster-route-4.
 - The bump feed points are written from the current floorplan (`make cluster-bumps`, pads kept on the die); the full run cluster-signoff-4 passed the ir check with them (1.34% on VDD).
 - Flat timing of the closed top of cluster-signoff-5 with the recovered tile (flat-4) passes in shift at both corners; in func it reads the FF hold misses as sign-off does (-16.9 ps into feeder 1), so the tiles' inputs no longer read worse flat, and a setup miss at SS of -24.2 ps on the input `drain_ready` into the drain merge's output queue, whose external delay counts from a register clock pin inside PE 5 flat and from the tile's view in sign-off; the gap is not traced yet. flat-4 timed the closed top, not the recovered one, since the recovered top's run had not written its parasitics. The scan shift simulation of the rebuilt top is in runs/checks.rst (scan-sim-top-5).
-- Vt recovery is signed off at the tile only. The top's recovery (`make cluster-vtr`, cluster-vtr-2 on the latest top) cut the top's own standard-cell leakage by 18.6% with nothing moved (frozen check passed), and its sign-off run (cluster-vtr-signoff-2) is OPEN on the closed top's misses. The recovery chooses its swaps in func mode and keeps 17 ps of setup there, because the shift mode's port reference arrives 6.3 ps earlier on the tile; this offset was measured on the tile and is not derived for the top. The Vt-mix goals cannot be given to the sign-off command, which has no figure per threshold, so `make vt-share` judges them.
+- Vt recovery is signed off at the tile only. The top's recovery (`make cluster-vtr`, cluster-vtr-3 on the rebuilt top) cut the top's own standard-cell leakage at TT from 0.02084 to 0.01676 mW (-19.6%) with nothing moved, and its sign-off run (cluster-vtr-signoff-3) passes frozen and reads the closed top's misses in slack, clocks and electrical (runs/signoff.rst). The recovery chooses its swaps in func mode and keeps 17 ps of setup there, because the shift mode's port reference arrives 6.3 ps earlier on the tile; this offset was measured on the tile and is not derived for the top. The Vt-mix goals cannot be given to the sign-off command, which has no figure per threshold, so `make vt-share` judges them.
 - `make handoff` builds the tile's views (`make handoff-tile`) and fails on the top's, which do not exist yet. Release 1.0 is not named, since the top is not signed off.
 - Two mutants survive: one changes the order of reads between contexts, which the interface leaves free, and one changes PE 6's read arbiter in the same way. The clock-gate mutant that zero-delay simulation could not see is now caught by test-enable pulses between the clock's edges (runs/bench.rst).
