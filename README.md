@@ -10,7 +10,7 @@ Each PE runs six hardware contexts that issue 16-lane INT8 dot products (reduced
 The PE tile gives **SIGNOFF PASS** at the specification's outline goal (tile-signoff-3 at commit cd9da07, runs/signoff.rst): 94.176 x 112.860 um (10,629 um2 against 10,650), setup +5.83 ps and hold +0.57 ps over SS, TT and FF in both modes, 27 checks passed, DRC, LVS, IR drop, gatesim, equivalence and mutants among them.
 It is the tile of the committed flow (tile-route-4) after the scripted timing ECO on the routed database (`make tile-eco`, tile-eco-1), which read sign-off's own parasitics and swapped 57 cells to another threshold in place, with nothing added, moved or rerouted (runs/tile_route.rst).
 The Vt recovery ECO on the signed-off tile (`make tile-vtr`, tile-vtr-3 at commit 941dd6f) swapped cells to higher thresholds in place, and its own sign-off configuration gives **SIGNOFF PASS** too (tile-vtr-signoff-1 at commit d236784, `signoff/vpe_tile_vtr.toml`, frozen against the closed tile): leakage on the workload at TT fell from 0.136 to 0.087 mW with setup and hold unchanged, and the tile's hand-off views are built from it (`make handoff-tile`).
-The top at its outline goal is routed with no router marker and has had three full sign-off runs; it is not signed off. It was rebuilt from its placement with the stages' repair of the fifth and sixth passes (runs/cluster_route.rst): 45 ps of hold margin at the tiles' clock pins with the platform's hold buffers for the tree stage's repair, a buffer beside each tile output that keeps under 30 ps of setup, and the global route's repair in its post hook, with hold buffers for its hold repair, a second slew repair on the final guides and hold buffers at the pin where the repair gave up. The global route with the stage's own repair had failed on congestion (cluster-grt-8, GRT-0232); with the repair in the hook it ended with no overflow (cluster-grt-9, commit c82ed4a; cluster-grt-9-hold, commit 0eb89b7), and the detailed route ended with no marker after 21 passes in 2 h 7 min on 14 threads (cluster-route-5). Its latest sign-off run (cluster-signoff-5, flow of commit 0eb89b7, after the timing ECO cluster-eco-11, runs/signoff.rst) says OPEN with 26 checks passed, DRC, LVS, routing, macros, IR drop (1.34%), equivalence, gatesim, mutants and the die-area goal among them. Setup passes at every corner in both modes. Against cluster-signoff-4 the FF hold misses fell from 215 endpoints at -15.6 ps to 12 at -16.9 ps, none of them a tile's input: all run from fill distribution stage 1 into feeder 1, and one also misses by 4.5 ps at TT. 32 clock pins of the drain merge and fill distribution are at up to 79.2 ps at TT (173.4 ps on 7 pins before), and 2 data pins of one net at 0.3699 ns (101 pins to 1.712 ns before). Every miss of the top is listed in `signoff/pending` with its figure.
+The top at its outline goal is routed with no router marker and is not signed off. It was rebuilt from its placement with the stages' repair of the fifth and sixth passes (runs/cluster_route.rst): 45 ps of hold margin at the tiles' clock pins with the platform's hold buffers for the tree stage's repair, a buffer beside each tile output that keeps under 30 ps of setup, and the global route's repair in its post hook, with hold buffers for its hold repair, a second slew repair on the final guides and hold buffers at the pin where the repair gave up. The global route with the stage's own repair had failed on congestion (cluster-grt-8, GRT-0232); with the repair in the hook it ended with no overflow (cluster-grt-9, commit c82ed4a; cluster-grt-9-hold, commit 0eb89b7), and the detailed route ended with no marker after 21 passes in 2 h 7 min on 14 threads (cluster-route-5). Its latest sign-off run (cluster-signoff-5, flow of commit 0eb89b7, after the timing ECO cluster-eco-11, runs/signoff.rst) says OPEN with 26 checks passed, DRC, LVS, routing, macros, IR drop (1.34%), equivalence, gatesim, mutants and the die-area goal among them. Setup passes at every corner in both modes. Against cluster-signoff-4 the FF hold misses fell from 215 endpoints at -15.6 ps to 12 at -16.9 ps, none of them a tile's input: all run from fill distribution stage 1 into feeder 1, and one also misses by 4.5 ps at TT. 32 clock pins of the drain merge and fill distribution are at up to 79.2 ps at TT (173.4 ps on 7 pins before), and 2 data pins of one net at 0.3699 ns (101 pins to 1.712 ns before). Every miss of the top is listed in `signoff/pending` with its figure.
 A repair ECO with new cells on the routed top (`make cluster-eco-repair`) mends these classes; its runs on cluster-route-4 did not complete, since their detailed route stopped twice on a pin without access point (DRT-1231) and a third time with the machine (cluster-eco-repair-1 to -3, commits ded2e6b to 9cc3ca5), and its run on cluster-route-5 (cluster-eco-repair-4: 34 cells new and 8 resized, 1,005 nets to route, 774 of them scan-enable nets whose wires it destroys) was still in its first detailed-route pass after 75 minutes on six threads, with no result (runs/cluster_route.rst).
 On a new machine the tile was rebuilt from an empty build folder and repeated every figure, with SIGNOFF PASS at both of its configurations (tile-signoff-5 and tile-vtr-signoff-3, tile flow of 6046fd4 at commit 335ffd3).
 The RTL is frozen (see below).
