@@ -149,7 +149,7 @@ The record named in the last column gives the cause and the fix wherever a run d
    cluster-eco-11, 0eb89b7, vpe_cluster, "timing ECO, threshold swaps on cluster-route-5 (27 cells)", 0.00, , -16.92, 0, 0, , cluster_route.rst
    cluster-signoff-5, 0eb89b7 (cluster-eco-11), vpe_cluster, "sign-off (OPEN: hold at FF on 12 endpoints and at TT on 1, clock-pin slew on 32 pins, slew on 2 pins; 26 passed)", 0.00, , -16.93, 0, 0, "8,492.5", signoff.rst
    cluster-vtr-3, 0eb89b7, vpe_cluster, "Vt recovery on cluster-eco-11 (top's own leakage -19.6%, RVT 91.23%)", , , , , , , signoff.rst
-   cluster-vtr-signoff-3, 0eb89b7 (cluster-vtr-3), vpe_cluster, "sign-off of the vtr variant (frozen passes; OPEN on the closed top's misses; DRC running at this record)", 0.00, , -16.93, 0, , , signoff.rst
+   cluster-vtr-signoff-3, 0eb89b7 (cluster-vtr-3), vpe_cluster, "sign-off of the vtr variant (OPEN: the closed top's misses; frozen passes; 27 passed)", 0.00, , -16.93, 0, , , signoff.rst
    flat-4, 0eb89b7, both, "flat timing of cluster-signoff-5's top with tile-vtr-signoff-3's tile (shift passes; func fails setup at SS on drain_ready and hold at FF into feeder 1)", -24.2, -1660.4, -16.9, , , , checks.rst
    scan-sim-top-5, 0eb89b7, vpe_cluster, "scan shift (netlist of cluster-signoff-5 with the recovered tile's), pass", , , , , , , checks.rst
    cluster-eco-repair-4, 0eb89b7, vpe_cluster, "repair ECO on cluster-eco-11 (34 new, 8 resized cells; 1,005 nets to route); first detailed-route pass at 90% with 5,370 markers after 75 min on 6 threads, no result", , , , , , , cluster_route.rst

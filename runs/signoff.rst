@@ -36,11 +36,11 @@ Recovered rebuilt top (cluster-vtr-3, cluster-vtr-signoff-3)
 -------------------------------------------------------------
 
 ``make cluster-vtr`` recovered the closed top of cluster-signoff-5 (run cluster-vtr-3, flow of commit 0eb89b7) in 26 minutes beside that sign-off run: 5,576 cells swapped in 11 batches with 2 swaps rolled back, the top's own standard-cell leakage at TT fell from 0.02084 to 0.01676 mW in the script's sum (-19.6%), and RVT rose from 79.44% to 91.23% of the top's 47,263 cells, with no SLVT.
-``signoff run signoff/vpe_cluster_vtr.toml --record -j 6`` started at 20:57; its checks up to the DRC read as follows, and the DRC was still running when this record was written::
+``signoff run signoff/vpe_cluster_vtr.toml --record -j 6`` ran from 20:57 to 22:30 and ended::
 
-    PASS lock, size, placement, design, structure, grid, crossings, parasitics, equiv, corners, frozen, coverage, rtl,
-         exceptions, constrained, sdc, bench, lvs, macros, power, routing, ir, gatesim, mutants
-    OPEN electrical, slack, clocks
+    SIGNOFF OPEN vpe_cluster_vtr (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: antenna, rebuilt, faults, record
+
+The DRC passed on 301 of 1,505 windows in 84 minutes.
 
 The frozen check passed all 24 items against the closed top, and slack, clocks and electrical read the closed top's misses.
 The run read ``signoff/pending`` as it stood before this pass's rows were written, so its notes quote cluster-signoff-4's figures.
