@@ -300,6 +300,18 @@ The scan shift simulation of the same closed top's netlist with the recovered ti
     scan_sim: simulated in 44 s
     scan_sim: PASS, 9 chains of vpe_cluster
 
+Run flat-5 (flow of commit 0eb89b7, ``make flat-timing``) then timed the recovered top of cluster-vtr-signoff-3 with the same tile::
+
+    flat_timing: setup WNS -24.2 ps TNS -1682.9 ps, hold WNS 12.9 ps TNS 0.0 ps
+    flat_timing: FAIL (func, slow)
+    flat_timing: setup WNS 192.2 ps TNS 0.0 ps, hold WNS -16.9 ps TNS -70.0 ps
+    flat_timing: FAIL (func, fast)
+    flat_timing: PASS (shift, slow)
+    flat_timing: setup WNS 714.9 ps TNS 0.0 ps, hold WNS 0.2 ps TNS 0.0 ps
+    flat_timing: PASS (shift, fast)
+
+The recovery leaves the worst slack of every mode and corner where flat-4 read it; the setup TNS in func at SS grew by 22.5 ps.
+
 Vt recovery configurations
 --------------------------
 

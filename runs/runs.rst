@@ -152,7 +152,8 @@ The record named in the last column gives the cause and the fix wherever a run d
    cluster-vtr-signoff-3, 0eb89b7 (cluster-vtr-3), vpe_cluster, "sign-off of the vtr variant (OPEN: the closed top's misses; frozen passes; 27 passed)", 0.00, , -16.93, 0, , , signoff.rst
    flat-4, 0eb89b7, both, "flat timing of cluster-signoff-5's top with tile-vtr-signoff-3's tile (shift passes; func fails setup at SS on drain_ready and hold at FF into feeder 1)", -24.2, -1660.4, -16.9, , , , checks.rst
    scan-sim-top-5, 0eb89b7, vpe_cluster, "scan shift (netlist of cluster-signoff-5 with the recovered tile's), pass", , , , , , , checks.rst
-   cluster-eco-repair-4, 0eb89b7, vpe_cluster, "repair ECO on cluster-eco-11 (34 new, 8 resized cells; 1,005 nets to route); first detailed-route pass at 90% with 5,370 markers after 75 min on 6 threads, no result", , , , , , , cluster_route.rst
+   flat-5, 0eb89b7, both, "flat timing of cluster-vtr-signoff-3's recovered top with tile-vtr-signoff-3's tile (as flat-4: shift passes, func fails)", -24.2, -1682.9, -16.9, , , , checks.rst
+   cluster-eco-repair-4, 0eb89b7, vpe_cluster, "repair ECO on cluster-eco-11 (34 new, 8 resized cells; 1,005 nets to route); first detailed-route pass ended with 5,895 markers after about 85 min on 6 threads, second pass at 50% with 5,952; no result", , , , , , , cluster_route.rst
 
 Runs cluster-eco-repair-1 and cluster-eco-repair-2 give the detailed router's markers after the second pass of the route that stopped, and flat-3 gives setup and hold in func at the slow corner, since its other sessions were not read.
 Runs cluster-place-8 to cluster-cts-8 give the flow's own figures after each stage (after repair for the trees), and cluster-grt-5 the project's reading of the globally routed database with wires estimated from the route guides, over both corners; cluster-cts-6 and cluster-cts-7 went on to global route only until the next tree was ready. Run tile-vtr-4 repeated tile-vtr-3 on unchanged inputs but a comment, and wrote views identical byte for byte.

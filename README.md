@@ -11,7 +11,7 @@ The PE tile gives **SIGNOFF PASS** at the specification's outline goal (tile-sig
 It is the tile of the committed flow (tile-route-4) after the scripted timing ECO on the routed database (`make tile-eco`, tile-eco-1), which read sign-off's own parasitics and swapped 57 cells to another threshold in place, with nothing added, moved or rerouted (runs/tile_route.rst).
 The Vt recovery ECO on the signed-off tile (`make tile-vtr`, tile-vtr-3 at commit 941dd6f) swapped cells to higher thresholds in place, and its own sign-off configuration gives **SIGNOFF PASS** too (tile-vtr-signoff-1 at commit d236784, `signoff/vpe_tile_vtr.toml`, frozen against the closed tile): leakage on the workload at TT fell from 0.136 to 0.087 mW with setup and hold unchanged, and the tile's hand-off views are built from it (`make handoff-tile`).
 The top at its outline goal is routed with no router marker and is not signed off. It was rebuilt from its placement with the stages' repair of the fifth and sixth passes (runs/cluster_route.rst): 45 ps of hold margin at the tiles' clock pins with the platform's hold buffers for the tree stage's repair, a buffer beside each tile output that keeps under 30 ps of setup, and the global route's repair in its post hook, with hold buffers for its hold repair, a second slew repair on the final guides and hold buffers at the pin where the repair gave up. The global route with the stage's own repair had failed on congestion (cluster-grt-8, GRT-0232); with the repair in the hook it ended with no overflow (cluster-grt-9, commit c82ed4a; cluster-grt-9-hold, commit 0eb89b7), and the detailed route ended with no marker after 21 passes in 2 h 7 min on 14 threads (cluster-route-5). Its latest sign-off run (cluster-signoff-5, flow of commit 0eb89b7, after the timing ECO cluster-eco-11, runs/signoff.rst) says OPEN with 26 checks passed, DRC, LVS, routing, macros, IR drop (1.34%), equivalence, gatesim, mutants and the die-area goal among them. Setup passes at every corner in both modes. Against cluster-signoff-4 the FF hold misses fell from 215 endpoints at -15.6 ps to 12 at -16.9 ps, none of them a tile's input: all run from fill distribution stage 1 into feeder 1, and one also misses by 4.5 ps at TT. 32 clock pins of the drain merge and fill distribution are at up to 79.2 ps at TT (173.4 ps on 7 pins before), and 2 data pins of one net at 0.3699 ns (101 pins to 1.712 ns before). Every miss of the top is listed in `signoff/pending` with its figure.
-A repair ECO with new cells on the routed top (`make cluster-eco-repair`) mends these classes; its runs on cluster-route-4 did not complete, since their detailed route stopped twice on a pin without access point (DRT-1231) and a third time with the machine (cluster-eco-repair-1 to -3, commits ded2e6b to 9cc3ca5), and its run on cluster-route-5 (cluster-eco-repair-4: 34 cells new and 8 resized, 1,005 nets to route, 774 of them scan-enable nets whose wires it destroys) was still in its first detailed-route pass after 75 minutes on six threads, with no result (runs/cluster_route.rst).
+A repair ECO with new cells on the routed top (`make cluster-eco-repair`) mends these classes; its runs on cluster-route-4 did not complete, since their detailed route stopped twice on a pin without access point (DRT-1231) and a third time with the machine (cluster-eco-repair-1 to -3, commits ded2e6b to 9cc3ca5), and its run on cluster-route-5 (cluster-eco-repair-4: 34 cells new and 8 resized, 1,005 nets to route, 774 of them scan-enable nets whose wires it destroys) had 5,895 markers after its first detailed-route pass (about 85 minutes on six threads) and 5,952 halfway through its second, with no result (runs/cluster_route.rst).
 On a new machine the tile was rebuilt from an empty build folder and repeated every figure, with SIGNOFF PASS at both of its configurations (tile-signoff-5 and tile-vtr-signoff-3, tile flow of 6046fd4 at commit 335ffd3).
 The RTL is frozen (see below).
 
@@ -96,7 +96,7 @@ These are the misses and the work still to come, each with the record that gives
 - The balance padding leaves each SRAM on its free leaf, about 230 ps before its bank registers at SS; the hold repair now covers the read data with a margin (SS hold passes), and the SRAMs' inputs keep 120 ps or more of hold at SS and 28 ps at FF (cluster-signoff-4; plan, Clocking).
 - The tree scripts name each new buffer's output net apart from the buffer, and `make cluster-net-names` renamed nothing on cluster-route-4.
 - The bump feed points are written from the current floorplan (`make cluster-bumps`, pads kept on the die); the full run cluster-signoff-4 passed the ir check with them (1.34% on VDD).
-- Flat timing of the closed top of cluster-signoff-5 with the recovered tile (flat-4) passes in shift at both corners; in func it reads the FF hold misses as sign-off does (-16.9 ps into feeder 1), so the tiles' inputs no longer read worse flat, and a setup miss at SS of -24.2 ps on the input `drain_ready` into the drain merge's output queue, whose external delay counts from a register clock pin inside PE 5 flat and from the tile's view in sign-off; the gap is not traced yet. flat-4 timed the closed top, not the recovered one, since the recovered top's run had not written its parasitics. The scan shift simulation of the rebuilt top is in runs/checks.rst (scan-sim-top-5).
+- Flat timing of the closed top of cluster-signoff-5 with the recovered tile (flat-4) passes in shift at both corners; in func it reads the FF hold misses as sign-off does (-16.9 ps into feeder 1), so the tiles' inputs no longer read worse flat, and a setup miss at SS of -24.2 ps on the input `drain_ready` into the drain merge's output queue, whose external delay counts from a register clock pin inside PE 5 flat and from the tile's view in sign-off; the gap is not traced yet. flat-5 read the recovered top the same way (-24.2 ps and -16.9 ps). The scan shift simulation of the rebuilt top is in runs/checks.rst (scan-sim-top-5).
 - Vt recovery is signed off at the tile only. The top's recovery (`make cluster-vtr`, cluster-vtr-3 on the rebuilt top) cut the top's own standard-cell leakage at TT from 0.02084 to 0.01676 mW (-19.6%) with nothing moved, and its sign-off run (cluster-vtr-signoff-3) passes frozen and reads the closed top's misses in slack, clocks and electrical (runs/signoff.rst). The recovery chooses its swaps in func mode and keeps 17 ps of setup there, because the shift mode's port reference arrives 6.3 ps earlier on the tile; this offset was measured on the tile and is not derived for the top. The Vt-mix goals cannot be given to the sign-off command, which has no figure per threshold, so `make vt-share` judges them.
 - `make handoff` builds the tile's views (`make handoff-tile`) and fails on the top's, which do not exist yet. Release 1.0 is not named, since the top is not signed off.
 - Two mutants survive: one changes the order of reads between contexts, which the interface leaves free, and one changes PE 6's read arbiter in the same way. The clock-gate mutant that zero-delay simulation could not see is now caught by test-enable pulses between the clock's edges (runs/bench.rst).
