@@ -306,6 +306,7 @@ Run flat-5 (flow of commit 0eb89b7, ``make flat-timing``) then timed the recover
     flat_timing: FAIL (func, slow)
     flat_timing: setup WNS 192.2 ps TNS 0.0 ps, hold WNS -16.9 ps TNS -70.0 ps
     flat_timing: FAIL (func, fast)
+    flat_timing: setup WNS 432.4 ps TNS 0.0 ps, hold WNS 21.4 ps TNS 0.0 ps
     flat_timing: PASS (shift, slow)
     flat_timing: setup WNS 714.9 ps TNS 0.0 ps, hold WNS 0.2 ps TNS 0.0 ps
     flat_timing: PASS (shift, fast)
