@@ -30,7 +30,7 @@ The RTL is frozen (see below).
 | Tile cells, `CONTEXTS` = 6 | about 34,000 planned (setting 48,000, size check at 1.5 times) | 33,938 synthesized, 36,575 placed | tile-signoff-1, commit 64f27f9 |
 | Top's own cells at synthesis | about 32,000 planned (setting 28,000, size check at 1.5 times) | 32,029 | cluster-synth-1, commit eba0302 |
 | Tile outline | 10,650 um2 at most, height 1.2 x width | 94.176 x 112.860 um, 10,629 um2, 61.6% utilized (goal check passes) | tile-signoff-3 (cd9da07) |
-| Top die, channels | 148,800 um2 at most, channels of 10 um at most | 425.744 x 348.952 um, 148,564 um2 (goal check passes), channels 9.808 um as drawn | cluster-signoff-4 (15fe9e8) |
+| Top die, channels | 148,800 um2 at most, channels of 10 um at most | 425.744 x 348.952 um, 148,564 um2 (goal check passes), channels 9.808 um as drawn | cluster-signoff-5 (0eb89b7) |
 | Tile clock skew, slow corner | 58.8 ps at port registers (aim 30 ps over every register) | 31.3 ps over every register, 15.5 ps at port registers, clock-pin slew 25.6 ps at TT | tile-signoff-3 (cd9da07) |
 | Top clock skew, slow corner | 58.8 ps at port registers (aim 50 ps) | clocks check: port-register skew passes; clock-pin slew 79.2 ps at TT on 32 of 13,408 pins (**miss**); 273.0 ps of clock skew in cluster-signoff-4, not printed by cluster-signoff-5 | cluster-signoff-5 (0eb89b7) |
 | Vt mix per level | RVT 30% or more, SLVT 35% or less | tile RVT 90.07%, SLVT 6.30% after recovery (`make vt-share`); top RVT 91.23%, SLVT 0% after recovery | tile-vtr-3 (941dd6f); cluster-vtr-3 (0eb89b7) |
@@ -89,7 +89,7 @@ Keep `build/` as a link to a folder outside the checkout if you want results to 
 
 These are the misses and the work still to come, each with the record that gives its figure.
 
-- The tile is signed off with thin margins on its input ports: setup +5.83 ps on the reset input, whose 150 ps capture budget the flow alone did not meet (-17.08 ps before the ECO), and hold +0.57 ps at FF on a scan input. Giving the reset input the 300 ps of the chain inputs is the fix at the cause; it changes the SDC, which every stage of the tile reads, so it waits for the next build of the tile. Flat timing with the top (flat-2) passes at the slow corner and reads the tiles' inputs' hold at FF about 7 ps worse than the top's sign-off does through the tile views.
+- The tile is signed off with thin margins on its input ports: setup +5.83 ps on the reset input, whose 150 ps capture budget the flow alone did not meet (-17.08 ps before the ECO), and hold +0.57 ps at FF on a scan input. Giving the reset input the 300 ps of the chain inputs is the fix at the cause; it changes the SDC, which every stage of the tile reads, so it waits for the next build of the tile. Flat timing with the rebuilt top (flat-4, flat-5) reads no miss at a tile's input; flat-2, on the earlier top, read the tiles' inputs' hold at FF about 7 ps worse than that top's sign-off did through the tile views.
 - Detailed routing took 65 minutes for the tile (twelve threads, 11.2 CPU hours, tile-route-5) and 2 hours 7 minutes for the latest top (14 threads, 21.4 CPU hours, 21 passes, cluster-route-5). `make signoff` has still not been run end to end as one command; in this session the top took 1 h 37 min of global route (cluster-grt-9, four threads), 2 h 7 min of detailed route, 11 min of ECO and 67 min of sign-off at eight jobs, so the whole build with the tile's 1 h 55 min and its sign-off beside the top is about 7 hours, over the 6 hours asked.
 - The top's hold at FF misses by 16.9 ps on 12 endpoints, all from fill distribution stage 1 into feeder 1's held fill registers, and by 4.5 ps at TT on one of them (cluster-signoff-5); the cause is not read yet. The tiles' inputs, which made 197 of cluster-signoff-4's 215 misses, now pass with the 45 ps margin at the tiles' clock pins. The global route with its repair in the post hook had no overflow with the slew repair at 60% of the limit (cluster-grt-9); the same stage at 80% was still in the incremental route of its timing repair after 1 h 45 min (cluster-grt-t4), so how many cells the channels beside the SRAM row can take is not known. The tiles' clock trunk is still routed around the full channels (cluster-route-4: row legs 25 to 114 um longer than their pins' span), and the hold margin covers it; wires laid for the trunk before the global route, or a layer that no signal uses, is the fix at the cause and is not done. The gated clock's clones in chain stage 6 differ by 90 ps at FF where the balance padding evens them at SS, and two scan inputs there took a hold buffer each at the end of the global route (cluster-grt-9-hold); the tree's balance at the fast corner is not done.
 - Slew at the top: 2 pins of one net in chain stage 3 at 0.3699 ns against 0.32 ns at SS, and 32 register clock pins of the drain merge and fill distribution at up to 79.2 ps against 60 ps at TT (cluster-signoff-5); the global route's hook listed 80 register clock pins over 50 ps on its guides (worst 86.9 ps), and no stage after the tree repairs a clock leaf's slew. The repair ECO (`make cluster-eco-repair`) routes such leaves again and repairs slew and hold with new cells; on cluster-route-4 its detailed route never completed.
