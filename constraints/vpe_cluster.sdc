@@ -49,9 +49,19 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk pclk rst_n p
 set_load 5 [get_ports {act_ready fill_ready drain_valid drain_tag[*] drain_data[*] apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
 
 # Count port budgets from the mean clock arrival
+# The sign-off helper takes the mean over this level's registers and leaves the tiles out as macros.
+# Flat timing (flow/scripts/flat_timing.tcl) reads the tiles as netlists, where the helper would count
+# their registers too and put the reference about 24 ps away (run flat-4, drain_ready). It defines
+# vpe_port_reference, which picks the reference among the top's own registers, so that the ports keep
+# the budgets that the top is signed off on; no other session defines it.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk]
-set apb_outside [at_mean_arrival pclk]
+if {[info commands ::vpe_port_reference] ne ""} {
+  set core_outside [::vpe_port_reference clk]
+  set apb_outside [::vpe_port_reference pclk]
+} else {
+  set core_outside [at_mean_arrival clk]
+  set apb_outside [at_mean_arrival pclk]
+}
 
 # Activation stream, south, on clk
 set activation_in [get_ports {act_valid act_data[*]}]

@@ -33,8 +33,9 @@ CLUSTER_PLACE_INPUTS = $(CLUSTER_STAMPS)/floorplan flow/scripts/cluster_place_re
   $(CLUSTER_TILE_VIEWS)/vpe_tile_fast.lib
 CLUSTER_CTS_INPUTS = $(CLUSTER_STAMPS)/place flow/scripts/cluster_cts_sram.tcl flow/scripts/cluster_cts.tcl \
   flow/scripts/clock_gates.tcl flow/scripts/clock_balance.tcl flow/scripts/tile_wire_rc.tcl \
-  flow/scripts/tile_output_isolation.tcl
-CLUSTER_GRT_INPUTS = $(CLUSTER_STAMPS)/cts flow/scripts/cluster_route_setup.tcl flow/scripts/cluster_route_repair.tcl
+  flow/scripts/tile_output_isolation.tcl flow/scripts/clock_leaf_repair.tcl
+CLUSTER_GRT_INPUTS = $(CLUSTER_STAMPS)/cts flow/scripts/cluster_route_setup.tcl flow/scripts/cluster_route_repair.tcl \
+  flow/scripts/clock_leaf_repair.tcl
 CLUSTER_ROUTE_INPUTS = $(CLUSTER_STAMPS)/grt flow/scripts/cluster_layer_rc.tcl
 
 # Run a stage through ORFS

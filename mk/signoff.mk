@@ -2,7 +2,8 @@
 
 SIGNOFF_TILE_OUT = build/signoff/vpe_tile_vtr
 SIGNOFF_CLUSTER_OUT = build/signoff/vpe_cluster_vtr
-SIGNOFF_JOBS ?= 12
+SIGNOFF_JOBS ?= 8
+SIGNOFF_VTR_JOBS ?= 6
 SIGNOFF_TILE_JOBS ?= 4
 SIGNOFF_TILE_ODB = $(TILE_CLOSED_RESULTS)/6_final.odb
 SIGNOFF_CLUSTER_ODB = $(CLUSTER_VTR_RESULTS)/6_final.odb
@@ -24,12 +25,20 @@ signoff-tile: tile-closed-abstract
 	$(call signoff_level,signoff/vpe_tile_vtr.toml,$(SIGNOFF_TILE_JOBS),build/signoff_tile_vtr.log) || status=1; \
 	exit $$status
 
-signoff-cluster: cluster-vtr
+# The closed top's run starts once its ECO is done and runs beside the Vt recovery and the recovered top's
+# run, which only needs the closed database, so the two runs overlap (about 70 and 90 minutes each in
+# cluster-signoff-5 and cluster-vtr-signoff-3). -k lets one run finish when the other misses.
+.PHONY: signoff-cluster-closed signoff-cluster-vtr
+signoff-cluster-closed: cluster-eco
 	@mkdir -p build
-	@status=0; \
-	$(call signoff_level,signoff/vpe_cluster.toml,$(SIGNOFF_JOBS),build/signoff_cluster.log) || status=1; \
-	$(call signoff_level,signoff/vpe_cluster_vtr.toml,$(SIGNOFF_JOBS),build/signoff_cluster_vtr.log) || status=1; \
-	exit $$status
+	@$(call signoff_level,signoff/vpe_cluster.toml,$(SIGNOFF_JOBS),build/signoff_cluster.log)
+
+signoff-cluster-vtr: cluster-vtr
+	@mkdir -p build
+	@$(call signoff_level,signoff/vpe_cluster_vtr.toml,$(SIGNOFF_VTR_JOBS),build/signoff_cluster_vtr.log)
+
+signoff-cluster:
+	@$(MAKE) --no-print-directory -k -j2 signoff-cluster-closed signoff-cluster-vtr
 
 # Time the whole hierarchy flat
 # Both netlists and parasitics come from the two sign-off runs. Each mode and corner runs in a session of its own.

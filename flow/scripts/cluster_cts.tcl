@@ -189,6 +189,11 @@ proc cluster_arrivals {} {
 }
 set tile_insertion [cluster_library_insertion $::env(TILE_SLOW_LIB)]
 set_propagated_clock [all_clocks]
+
+# Larger drivers on slow clock leaves, before the arrivals are read
+# No later stage repairs a clock leaf's slew (see clock_leaf_repair.tcl).
+source [file join [file dirname [info script]] clock_leaf_repair.tcl]
+clock_leaf_repair $::env(CLOCK_LEAF_SLEW) -placement "the tree"
 estimate_parasitics -placement
 lassign [cluster_arrivals] register_arrival tile_arrival
 puts [format "cluster_cts: top registers at %.1f ps, tile pins at %.1f ps plus %.1f ps inside the tile" \
@@ -270,6 +275,12 @@ set ::clock_hold_uncertainty $clock_hold_uncertainty
 cluster_hold_margin [get_pins [lmap name $::cluster_tile_clocks {format "%s/clk" $name}]] 45 "tile clock pins"
 cluster_hold_margin [get_pins [lmap name $::cluster_sram_clocks {format "%s/clk" $name}]] 25 "SRAM clock pins"
 cluster_hold_margin [get_pins -quiet -hierarchical {u_feeder*/response_data*/CLK}] 40 "clock pins of the SRAM read data registers"
+# Feeder 1's fill registers: cluster-signoff-5 read hold at FF -16.92 ps on 12 of them (from fill
+# distribution stage 1, both ends behind clock gates), where the global route's estimate after its
+# repair at the 5 ps margin had none under 0, so the estimate read them at least 21.9 ps later than
+# sign-off. 30 ps is that, rounded up to 5 ps, with 5 ps more for the estimate's own slack above the
+# margin, which that run did not print. The other feeders' fill registers missed nothing there.
+cluster_hold_margin [get_pins -quiet -hierarchical {u_feeder1/fill_held_*/CLK}] 30 "clock pins of feeder 1's fill registers"
 
 # Repair slew and capacitance with margins, then setup, then hold at both corners
 set_dont_use $::env(DONT_USE_CELLS)

@@ -29,9 +29,57 @@ for {set pe 0} {$pe < 8} {incr pe} {
   read_spef -path u_pe$pe $::env(FLAT_TILE_SPEF)
 }
 
+# The ports' reference among the top's own registers
+# The SDC counts each port budget from the register whose clock arrival is nearest the mean. Through
+# the tiles' views, the sign-off helper takes that mean over the top's registers alone, since the tiles
+# are macros there; read flat, the tiles' registers would count as well (flat-4 read drain_ready 24.2 ps
+# short at SS, its reference a register inside PE 5). This takes the helper's own latencies, keeps the
+# registers outside the tiles, and ranks them as the helper does; the SDC calls it where it is defined.
+proc ::vpe_port_reference {clock_name} {
+  set clock [get_clocks $clock_name]
+  set_propagated_clock $clock
+  set all [::clock_arrival::latencies]
+  if {![dict exists $all $clock_name]} {
+    error "flat_timing: $clock_name reaches no register"
+  }
+  set pins [dict filter [dict get $all $clock_name] script {pin corners} {
+    expr {![string match {u_pe[0-7]/*} [sta::get_full_name $pin]]}
+  }]
+  if {[dict size $pins] == 0} {
+    error "flat_timing: $clock_name reaches no register outside the tiles"
+  }
+  set times [dict create]
+  dict for {pin corners} $pins {
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock_name]} continue
+    set off 0.0
+    dict for {corner time} [dict get $rising $clock_name] {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {[llength $ranked] == 0} {
+    error "flat_timing: $clock_name reaches every register outside the tiles inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name pin
+  puts [format "flat_timing: %s ports referenced to %s (%d registers outside the tiles, mean %s, off %.2f ps)" \
+    $clock_name $name [dict size $pins] [join [dict values [dict map {corner mean} $means {format %.1f [expr {$mean * 1e12}]}]] /] [expr {$off * 1e12}]]
+  return [list -clock $clock_name -reference_pin $pin]
+}
+
 # Read the constraints with the tree built
 set ::clock_tree_built 1
 source constraints/vpe_cluster.sdc
+if {[array size ::clock_arrival::chosen] != 0} {
+  error "flat_timing: the SDC chose a reference with the sign-off helper's own mean, which counts the tiles' registers"
+}
 set_propagated_clock [all_clocks]
 
 # Report the worst paths of each kind

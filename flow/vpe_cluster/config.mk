@@ -103,6 +103,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -macro_clustering_size 16 -macro_clustering_max_diameter 40
 export CLOCK_GATE_GROUP = 32
 export CLOCK_GATE_MASTER = ICGx2_ASAP7_75t_L
+# Clock leaves: the driver of a clock net with a register clock pin over this slew (ps, read at the
+# slow corner) takes a larger size after the tree and again on the global route's guides (see
+# clock_leaf_repair.tcl). Sign-off holds clock pins to 60 ps at TT; cluster-signoff-5 read 79.2 ps at TT
+# on a pin that the global route's guides had put at 85.5 ps, so 45 ps leaves room for the typical
+# corner's reading and the detailed route.
+export CLOCK_LEAF_SLEW = 45
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(CLUSTER_SCRIPTS)/cluster_cts_sram.tcl
 export POST_CTS_TCL = $(CLUSTER_SCRIPTS)/cluster_cts.tcl
