@@ -11,7 +11,8 @@
 # A. Threshold swaps in place, which add, move and reroute nothing: the capturing register of each
 #    setup endpoint under the margin takes its SLVT twin; cells on setup paths under the margin take a
 #    faster twin where hold keeps its margin; cells on hold paths under the margin take a slower twin
-#    where setup keeps its margin.
+#    where setup keeps its margin. Then the driver of each net with a pin over its slew limit takes a
+#    faster twin where hold keeps its margin.
 # B. Only with ECO_REROUTE=1, and only if an endpoint still misses: setup and hold repair with new
 #    cells, legalized with every other cell locked, and the touched nets and their neighbours' rerouted.
 #    The detailed router's pin access alone takes 40 CPU minutes on this tile, and its first trial on
@@ -150,6 +151,28 @@ proc under_margins {found} {
 }
 
 set before [figures before]
+
+# Pins over their slew limit at any corner, as {name slew} in ps
+# The detailed route can take a net around congestion after the flow's last slew repair saw it
+# (cluster-signoff-5: 2 pins of one net in chain stage 3 at 0.3699 ns against 0.32 ns at SS).
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+proc slew_pins {} {
+  set limit [sta::max_slew_check_limit]
+  set found {}
+  foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    if {[get_property $pin is_hierarchical]} continue
+    set slew [pin_slew $pin]
+    if {$slew > $limit} {
+      lappend found [list [get_full_name $pin] $slew]
+    }
+  }
+  return $found
+}
+set slew_before [slew_pins]
+eco_log [format "before: %d pins over the slew limit of %.1f ps (the timer counts %d violations)" \
+  [llength $slew_before] [sta::max_slew_check_limit] [sta::max_slew_violation_count]]
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \
   > $::env(REPORTS_DIR)/eco_before_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded \
@@ -166,7 +189,7 @@ if {[env_or ECO_IN_SDC ""] eq "" || ![file exists $::env(ECO_IN_SDC)]} {
   eco_fail "ECO_IN_SDC, the routed database's SDC, is not set or missing"
 }
 
-if {[under_margins $before] == 0} {
+if {[under_margins $before] == 0 && [llength $slew_before] == 0} {
   eco_log "no endpoint below the margins: the routed database is written unchanged"
   write_result
   eco_log PASS
@@ -334,7 +357,47 @@ proc swap_paths {check margin other_margin} {
 }
 swap_paths setup $setup_margin $hold_margin
 swap_paths hold $hold_margin $setup_margin
-eco_log "threshold swaps: [dict get $swaps registers] capturing registers, [dict get $swaps setup] cells for setup, [dict get $swaps hold] for hold"
+
+# A4. Slew: the driver of a net with a pin over its limit takes a faster twin
+# A twin stays only if the pin's slew falls and hold at the driver's pins keeps its margin, or stays no
+# worse than before where it was under the margin already. A net driven by a port or a macro is left.
+dict set swaps slew 0
+foreach entry [slew_pins] {
+  lassign $entry name slew
+  set pin [get_pins $name]
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] isBlock]} {
+    eco_log [format "slew %s: %.1f ps, driven by a port or a macro, left as it is" $name $slew]
+    continue
+  }
+  set inst [get_cells -quiet [$driver getName]]
+  if {[llength $inst] != 1 || [sta::sta_to_db_inst $inst] ne $driver} {
+    eco_fail "no timing instance for [$driver getName]"
+  }
+  while {$slew > [sta::max_slew_check_limit]} {
+    set master [$driver getMaster]
+    set twin [vt_twin $master faster]
+    if {$twin eq ""} break
+    set hold_before [cell_slack $inst slack_min]
+    swap_to $driver $twin
+    set new_slew [pin_slew $pin]
+    if {$new_slew >= $slew - 0.01 || [cell_slack $inst slack_min] < min($hold_margin, $hold_before) - 0.001} {
+      swap_to $driver $master
+      break
+    }
+    dict incr swaps slew
+    eco_log [format "slew %s: %s -> %s, %s %.1f -> %.1f ps" [$driver getName] [$master getName] [$twin getName] $name $slew $new_slew]
+    set slew $new_slew
+  }
+}
+eco_log "threshold swaps: [dict get $swaps registers] capturing registers, [dict get $swaps setup] cells for setup, [dict get $swaps hold] for hold, [dict get $swaps slew] for slew"
+eco_log [format "after the threshold swaps: %d pins over the slew limit" [llength [slew_pins]]]
 set after_swaps [figures "after the threshold swaps"]
 
 proc failing {found} {
