@@ -34,8 +34,10 @@ proc clock_leaf_next {name} {
 }
 
 # Arguments: limit in ps, the estimate_parasitics option (-placement or -global_routing), a label for
-# the log, the most rounds. Returns the number of drivers resized.
-proc clock_leaf_repair {limit estimate label {max_rounds 4}} {
+# the log, the most rounds, and whether to legalize here. Inside an incremental global route the caller
+# legalizes before the route ends: a legalization there, followed by the next repair's estimate, stopped
+# cluster-grt-10 on EST-0104 (inconsistent parasitics state). Returns the number of drivers resized.
+proc clock_leaf_repair {limit estimate label {max_rounds 4} {legalize 1}} {
   set db [ord::get_db]
   set resized 0
   for {set round 1} {$round <= $max_rounds + 1} {incr round} {
@@ -81,6 +83,8 @@ proc clock_leaf_repair {limit estimate label {max_rounds 4}} {
     }
     if {$changed == 0} break
   }
-  detailed_placement
+  if {$legalize} {
+    detailed_placement
+  }
   return $resized
 }

@@ -69,7 +69,7 @@ cluster_route_figures "after the main route"
 
 global_route -start_incremental
 source [file join [file dirname [info script]] clock_leaf_repair.tcl]
-clock_leaf_repair $::env(CLOCK_LEAF_SLEW) -global_routing "the main route's guides"
+clock_leaf_repair $::env(CLOCK_LEAF_SLEW) -global_routing "the main route's guides" 4 0
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 cluster_route_incremental repair_design
 cluster_route_figures "after slew and capacitance repair"
