@@ -154,6 +154,11 @@ The record named in the last column gives the cause and the fix wherever a run d
    scan-sim-top-5, 0eb89b7, vpe_cluster, "scan shift (netlist of cluster-signoff-5 with the recovered tile's), pass", , , , , , , checks.rst
    flat-5, 0eb89b7, both, "flat timing of cluster-vtr-signoff-3's recovered top with tile-vtr-signoff-3's tile (as flat-4: shift passes, func fails)", -24.2, -1682.9, -16.9, , , , checks.rst
    cluster-eco-repair-4, 0eb89b7, vpe_cluster, "repair ECO on cluster-eco-11 (34 new, 8 resized cells; 1,005 nets to route); first detailed-route pass ended with 5,895 markers after about 85 min on 6 threads, second pass at 50% with 5,952; no result", , , , , , , cluster_route.rst
+   tile-route-7, 704fd0e, vpe_tile, "second rebuild from RTL on a new machine, routed (12 threads, 1 h 9 min; passes as tile-route-6)", , , , 0, 0 (router), , tile_route.rst
+   tile-eco-4, 5e11402, vpe_tile, "ECO on tile-route-7 (57 cells, as tile-eco-3; no pin over the slew limit)", +5.27, 0, +0.45, 0, 0, , tile_route.rst
+   tile-vtr-7, 5e11402, vpe_tile, "Vt recovery of tile-eco-4 (leakage 0.11857 to 0.08544 mW, RVT 90.07%)", , , , , , , tile_route.rst
+   tile-signoff-6, 5e11402 (tile-eco-4), vpe_tile, sign-off (PASS), +5.83, 0, +0.57, 0, 0, "6,365.7", tile_route.rst
+   tile-vtr-signoff-4, 5e11402 (tile-vtr-7), vpe_tile, sign-off of the vtr variant (PASS), +5.83, 0, +0.57, 0, 0, "6,365.7", tile_route.rst
 
 Runs cluster-eco-repair-1 and cluster-eco-repair-2 give the detailed router's markers after the second pass of the route that stopped, and flat-3 gives setup and hold in func at the slow corner, since its other sessions were not read.
 Runs cluster-place-8 to cluster-cts-8 give the flow's own figures after each stage (after repair for the trees), and cluster-grt-5 the project's reading of the globally routed database with wires estimated from the route guides, over both corners; cluster-cts-6 and cluster-cts-7 went on to global route only until the next tree was ready. Run tile-vtr-4 repeated tile-vtr-3 on unchanged inputs but a comment, and wrote views identical byte for byte.

@@ -408,3 +408,17 @@ It repeated tile-route-5 in every figure read:
 - sign-off (``make signoff-tile``: tile-signoff-5 on ``signoff/vpe_tile.toml`` and tile-vtr-signoff-3 on ``signoff/vpe_tile_vtr.toml``, both with ``--record`` and four jobs, beside the top's tree and global route): SIGNOFF PASS with 27 and 28 checks, setup +5.83 ps, hold +0.57 ps, skew 31.3 ps, IR drop 0.20%, leakage on the workload 0.1357 mW closed and 0.0871 mW recovered, the figures of tile-signoff-4 and tile-vtr-signoff-2.
 
 The closed views were ready 1 hour 53 minutes after the build started (08:05 to 09:58 UTC): placement 7 minutes, tree 1, global route 3, detailed route with fill and GDS 75, the ECO's parasitics and the ECO 5, the recovery's parasitics and the recovery 22, views 1.
+
+Second rebuild on a new machine (tile-route-7 to tile-vtr-signoff-4)
+--------------------------------------------------------------------
+
+The build folder was lost with its machine again, and ``make signoff TILE_ROUTE_THREADS=12 CLUSTER_THREADS=10`` was started on an empty build folder at commit 704fd0e (23:45 UTC; the tile's files are unchanged since 6046fd4).
+Its first step, ``make tile-closed-abstract``, rebuilt the tile from its RTL and repeated tile-route-6 in every figure read:
+
+- detailed route (tile-route-7, twelve threads): markers 14,155, 1,933, 1,379, 32, 6, 6, 0 after the passes, in 1 hour 9 minutes 20 seconds (11.5 CPU hours);
+- timing ECO (tile-eco-4, ECO script of commit 5e11402, whose new slew step found no pin over the 320 ps limit): 12 capturing registers, 2 cells for setup and 43 for hold, setup +5.27 ps at SS and hold +0.45 ps at FF in the ECO session;
+- Vt recovery (tile-vtr-7): standard-cell leakage at TT 0.11857 to 0.08544 mW in the script's sum, RVT 90.07% of the cells;
+- sign-off (``make signoff-tile SIGNOFF_TILE_JOBS=5``, beside the top's synthesis, placement and tree, 01:36 to 02:12 UTC): tile-signoff-6 on ``signoff/vpe_tile.toml`` and tile-vtr-signoff-4 on ``signoff/vpe_tile_vtr.toml``, SIGNOFF PASS with 27 and 28 checks, setup +5.83 ps, hold +0.57 ps, power on the workload 9.9465 mW closed and 9.8023 mW recovered, the figures of tile-signoff-5 and tile-vtr-signoff-3.
+
+The closed views were ready 1 hour 50 minutes after the build started (23:45:34 to 01:35:47 UTC), and the tile was signed off 2 hours 27 minutes after it.
+The make run was then stopped, so that the top's detailed route could take fourteen threads once the tile's sign-off had ended, and the top's stages were started one by one (runs/cluster_route.rst).

@@ -2,9 +2,7 @@
 #
 # The flow's own repair in the global-route stage is skipped (SKIP_INCREMENTAL_REPAIR = 1) and done here,
 # so that the hold repair may use the platform's hold buffers while the slew repair may not:
-# 1. larger drivers on the clock leaves whose register clock pins are over CLOCK_LEAF_SLEW on the main
-#    route's guides (clock_leaf_repair.tcl), then slew and capacitance on the guides, at the stage's
-#    margins, with the hold buffers barred
+# 1. slew and capacitance on the main route's guides, at the stage's margins, with the hold buffers barred
 #    (a hold buffer is a delay cell, and slew repair that takes one adds setup: with them free for the
 #    whole stage, cluster-grt-t2 found 103 setup endpoints after the slew repair, against 8 in cluster-grt-8);
 # 2. setup, then hold at the flow's margin (the tree stage's hold uncertainties stand) with HB1xp67 to
@@ -63,13 +61,16 @@ proc cluster_route_incremental {label} {
   puts "cluster_route_repair: incremental route after $label done"
 }
 
+# The clock leaves' drivers are sized after the tree only (clock_leaf_repair.tcl in cluster_cts.tcl).
+# Sized here on the main route's guides as well, the next repair_design stopped on EST-0104
+# (inconsistent parasitics state) in cluster-grt-10 and cluster-grt-11, and in trials on the tile's
+# global route with the drivers swapped through the database or through replace_cell, and with the
+# leaves' incremental route ended before the repair.
 set ::cluster_hold_buffers {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set_dont_use $::env(DONT_USE_CELLS)
 cluster_route_figures "after the main route"
 
 global_route -start_incremental
-source [file join [file dirname [info script]] clock_leaf_repair.tcl]
-clock_leaf_repair $::env(CLOCK_LEAF_SLEW) -global_routing "the main route's guides" 4 0
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 cluster_route_incremental repair_design
 cluster_route_figures "after slew and capacitance repair"
