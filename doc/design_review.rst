@@ -139,5 +139,10 @@ Test names are runs of the cluster testbench.
      - serious
      - The repair moves into the flow's stages: 45 ps of hold margin at the tiles' clock pins (the 20 ps, the 15.6 ps missed and flat timing's 7.1 ps), with the platform's hold buffers free for the tree stage's repair; a buffer beside each tile output that keeps under 30 ps of setup after the tree's repair; and the global route's repair in its post hook, where hold repair may take the hold buffers and slew repair may not, with a second slew repair on the final guides and hold buffers at the pin where the hold repair gives up.
      - cluster-cts-12: 5,096 hold buffers, every endpoint within its margin, 8 isolation buffers; cluster-grt-8 failed on three edges of congestion (GRT-0232) after the global route's own hold repair, and cluster-grt-9 with the repair in the hook had no overflow; cluster-signoff-5 (OPEN): setup passes, FF hold misses 12 endpoints at -16.9 ps (none a tile's input; 215 in cluster-signoff-4), 2 slew pins (101 before), 32 clock pins at 79.2 ps at TT (7 at 173.4 ps before), so the row stays open
+   * - DR-26
+     - No stage after the top's tree repaired a clock leaf's slew, since slew repair leaves clock nets alone: sign-off read 32 clock pins at up to 79.2 ps at TT against 60 ps (cluster-signoff-5). Hold at FF from fill distribution stage 1 into feeder 1's fill registers read 21.9 ps or more worse at sign-off than the global route's estimate, which its repair had taken to the 5 ps margin (-16.92 ps on 12 endpoints). Flat timing chose the ports' reference among the tiles' registers as well, 24.2 ps off the one that the top is signed off on.
+     - serious
+     - The tree stage gives the driver of every clock leaf with a register clock pin over 45 ps at the slow corner the next size, in rounds (on the global route's guides the same sizing stopped the next repair on a tool error, EST-0104). Feeder 1's fill registers get 30 ps of hold margin. The timing ECO gives the driver of a net over its slew limit a faster threshold. Flat timing picks the ports' reference among the top's own registers.
+     - cluster-cts-13: 33 register clock pins over 45 ps before the sizing, 2 after (BUFx24, 62.4 ps); on cluster-grt-10's guides 23 pins on nine BUFx24 leaves stay over 45 ps, worst 86.6 ps, so the row stays open until the top's next sign-off run
 
 While a row's test or run fails, it is listed as a miss in ``tb/pending`` or ``signoff/pending``.

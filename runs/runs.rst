@@ -159,6 +159,12 @@ The record named in the last column gives the cause and the fix wherever a run d
    tile-vtr-7, 5e11402, vpe_tile, "Vt recovery of tile-eco-4 (leakage 0.11857 to 0.08544 mW, RVT 90.07%)", , , , , , , tile_route.rst
    tile-signoff-6, 5e11402 (tile-eco-4), vpe_tile, sign-off (PASS), +5.83, 0, +0.57, 0, 0, "6,365.7", tile_route.rst
    tile-vtr-signoff-4, 5e11402 (tile-vtr-7), vpe_tile, sign-off of the vtr variant (PASS), +5.83, 0, +0.57, 0, 0, "6,365.7", tile_route.rst
+   cluster-synth-3, 1bcb472, vpe_cluster, "synthesis on tile-vtr-7's views (second rebuild on a new machine)", , , , , , , cluster_route.rst
+   cluster-place-11, 1bcb472, vpe_cluster, "placement, 8 threads", , , , , , , cluster_route.rst
+   cluster-cts-13, e48e563, vpe_cluster, "tree with the clock leaves sized after the balance (21 drivers; 2 BUFx24 leaves left at 62.4 ps), 30 ps hold margin at feeder 1's fill registers, 5,194 hold buffers", +1.29, 0, +4.10, , , , cluster_route.rst
+   cluster-grt-10, 1bcb472, vpe_cluster, "global route with the leaves sized again on the guides; stopped on EST-0104 at the slew repair after it", , , , 0, , , cluster_route.rst
+   cluster-grt-11, e48e563, vpe_cluster, "as cluster-grt-10 without the legalization inside the incremental route; stopped on EST-0104 the same way", , , , 0, , , cluster_route.rst
+   cluster-grt-12, 3d7d71f, vpe_cluster, "global route, hook without the leaf step (56 min at 8 threads; 40 register clock pins over 50 ps on the guides, worst 101.7 ps)", 0.00, 0.00, +0.92 with the margins, 0, , , cluster_route.rst
 
 Runs cluster-eco-repair-1 and cluster-eco-repair-2 give the detailed router's markers after the second pass of the route that stopped, and flat-3 gives setup and hold in func at the slow corner, since its other sessions were not read.
 Runs cluster-place-8 to cluster-cts-8 give the flow's own figures after each stage (after repair for the trees), and cluster-grt-5 the project's reading of the globally routed database with wires estimated from the route guides, over both corners; cluster-cts-6 and cluster-cts-7 went on to global route only until the next tree was ready. Run tile-vtr-4 repeated tile-vtr-3 on unchanged inputs but a comment, and wrote views identical byte for byte.

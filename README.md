@@ -13,6 +13,7 @@ The Vt recovery ECO on the signed-off tile (`make tile-vtr`, tile-vtr-3 at commi
 The top at its outline goal is routed with no router marker and is not signed off. It was rebuilt from its placement with the stages' repair of the fifth and sixth passes (runs/cluster_route.rst): 45 ps of hold margin at the tiles' clock pins with the platform's hold buffers for the tree stage's repair, a buffer beside each tile output that keeps under 30 ps of setup, and the global route's repair in its post hook, with hold buffers for its hold repair, a second slew repair on the final guides and hold buffers at the pin where the repair gave up. The global route with the stage's own repair had failed on congestion (cluster-grt-8, GRT-0232); with the repair in the hook it ended with no overflow (cluster-grt-9, commit c82ed4a; cluster-grt-9-hold, commit 0eb89b7), and the detailed route ended with no marker after 21 passes in 2 h 7 min on 14 threads (cluster-route-5). Its latest sign-off run (cluster-signoff-5, flow of commit 0eb89b7, after the timing ECO cluster-eco-11, runs/signoff.rst) says OPEN with 26 checks passed, DRC, LVS, routing, macros, IR drop (1.34%), equivalence, gatesim, mutants and the die-area goal among them. Setup passes at every corner in both modes. Against cluster-signoff-4 the FF hold misses fell from 215 endpoints at -15.6 ps to 12 at -16.9 ps, none of them a tile's input: all run from fill distribution stage 1 into feeder 1, and one also misses by 4.5 ps at TT. 32 clock pins of the drain merge and fill distribution are at up to 79.2 ps at TT (173.4 ps on 7 pins before), and 2 data pins of one net at 0.3699 ns (101 pins to 1.712 ns before). Every miss of the top is listed in `signoff/pending` with its figure.
 A repair ECO with new cells on the routed top (`make cluster-eco-repair`) mends these classes; its runs on cluster-route-4 did not complete, since their detailed route stopped twice on a pin without access point (DRT-1231) and a third time with the machine (cluster-eco-repair-1 to -3, commits ded2e6b to 9cc3ca5), and its run on cluster-route-5 (cluster-eco-repair-4: 34 cells new and 8 resized, 1,005 nets to route, 774 of them scan-enable nets whose wires it destroys) had 5,895 markers after its first detailed-route pass (about 85 minutes on six threads) and 5,952 halfway through its second, with no result (runs/cluster_route.rst).
 On a new machine the tile was rebuilt from an empty build folder and repeated every figure, with SIGNOFF PASS at both of its configurations (tile-signoff-5 and tile-vtr-signoff-3, tile flow of 6046fd4 at commit 335ffd3).
+On a second new machine, `make signoff` was started on an empty build folder: the tile repeated every figure again, with SIGNOFF PASS at both configurations (tile-signoff-6 and tile-vtr-signoff-4, commit 5e11402), 2 hours 27 minutes after the start. The top was then rebuilt stage by stage with the fixes for cluster-signoff-5's misses in its flow (clock leaves sized after the tree, 30 ps of hold margin at feeder 1's fill registers, a slew step in the timing ECO, and flat timing's port reference among the top's own registers; runs/cluster_route.rst, seventh pass): its global route (cluster-grt-12) ended with no overflow in 56 minutes, setup 0.00 ps and hold +0.92 ps with the margins, and its detailed route (cluster-route-6) was running when this was written, so the top has no sign-off run on this flow yet.
 The RTL is frozen (see below).
 
 ## Targets and results
@@ -90,13 +91,13 @@ Keep `build/` as a link to a folder outside the checkout if you want results to 
 These are the misses and the work still to come, each with the record that gives its figure.
 
 - The tile is signed off with thin margins on its input ports: setup +5.83 ps on the reset input, whose 150 ps capture budget the flow alone did not meet (-17.08 ps before the ECO), and hold +0.57 ps at FF on a scan input. Giving the reset input the 300 ps of the chain inputs is the fix at the cause; it changes the SDC, which every stage of the tile reads, so it waits for the next build of the tile. Flat timing with the rebuilt top (flat-4, flat-5) reads no miss at a tile's input; flat-2, on the earlier top, read the tiles' inputs' hold at FF about 7 ps worse than that top's sign-off did through the tile views.
-- Detailed routing took 65 minutes for the tile (twelve threads, 11.2 CPU hours, tile-route-5) and 2 hours 7 minutes for the latest top (14 threads, 21.4 CPU hours, 21 passes, cluster-route-5). `make signoff` has still not been run end to end as one command; in this session the top took 1 h 37 min of global route (cluster-grt-9, four threads), 2 h 7 min of detailed route, 11 min of ECO and 67 min of sign-off at eight jobs, so the whole build with the tile's 1 h 55 min and its sign-off beside the top is about 7 hours, over the 6 hours asked.
-- The top's hold at FF misses by 16.9 ps on 12 endpoints, all from fill distribution stage 1 into feeder 1's held fill registers, and by 4.5 ps at TT on one of them (cluster-signoff-5); the cause is not read yet. The tiles' inputs, which made 197 of cluster-signoff-4's 215 misses, now pass with the 45 ps margin at the tiles' clock pins. The global route with its repair in the post hook had no overflow with the slew repair at 60% of the limit (cluster-grt-9); the same stage at 80% was still in the incremental route of its timing repair after 1 h 45 min (cluster-grt-t4), so how many cells the channels beside the SRAM row can take is not known. The tiles' clock trunk is still routed around the full channels (cluster-route-4: row legs 25 to 114 um longer than their pins' span), and the hold margin covers it; wires laid for the trunk before the global route, or a layer that no signal uses, is the fix at the cause and is not done. The gated clock's clones in chain stage 6 differ by 90 ps at FF where the balance padding evens them at SS, and two scan inputs there took a hold buffer each at the end of the global route (cluster-grt-9-hold); the tree's balance at the fast corner is not done.
-- Slew at the top: 2 pins of one net in chain stage 3 at 0.3699 ns against 0.32 ns at SS, and 32 register clock pins of the drain merge and fill distribution at up to 79.2 ps against 60 ps at TT (cluster-signoff-5); the global route's hook listed 80 register clock pins over 50 ps on its guides (worst 86.9 ps), and no stage after the tree repairs a clock leaf's slew. The repair ECO (`make cluster-eco-repair`) routes such leaves again and repairs slew and hold with new cells; on cluster-route-4 its detailed route never completed.
+- Detailed routing took 65 to 69 minutes for the tile (twelve threads, tile-route-5 and tile-route-7) and 2 hours 7 minutes for the latest routed top (14 threads, 21.4 CPU hours, 21 passes, cluster-route-5). `make signoff` has still not run end to end as one command: started on an empty build folder, it had the tile's views after 1 hour 50 minutes, and it was stopped there so that the top's detailed route could take fourteen threads after the tile's sign-off (36 minutes on five jobs); the top's synthesis to global route then took about 1 hour 5 minutes on eight threads (global route 56 minutes, cluster-grt-12, after two runs that stopped on a tool error). With a detailed route of about 2 hours, the ECO and the two top sign-off runs side by side (about 1 hour 30 minutes), the whole build is about 6 hours 40 minutes, over the 6 hours asked.
+- The top's hold at FF misses by 16.9 ps on 12 endpoints, all from fill distribution stage 1 into feeder 1's held fill registers, and by 4.5 ps at TT on one of them (cluster-signoff-5); the global route's estimate had read none of them under its 5 ps margin, so the flow now repairs them at a 30 ps margin (cluster-cts-13), which no sign-off run has judged yet. The tiles' inputs, which made 197 of cluster-signoff-4's 215 misses, now pass with the 45 ps margin at the tiles' clock pins. The global route with its repair in the post hook had no overflow with the slew repair at 60% of the limit (cluster-grt-9); the same stage at 80% was still in the incremental route of its timing repair after 1 h 45 min (cluster-grt-t4), so how many cells the channels beside the SRAM row can take is not known. The tiles' clock trunk is still routed around the full channels (cluster-route-4: row legs 25 to 114 um longer than their pins' span), and the hold margin covers it; wires laid for the trunk before the global route, or a layer that no signal uses, is the fix at the cause and is not done. The gated clock's clones in chain stage 6 differ by 90 ps at FF where the balance padding evens them at SS, and two scan inputs there took a hold buffer each at the end of the global route (cluster-grt-9-hold); the tree's balance at the fast corner is not done.
+- Slew at the top: 2 pins of one net in chain stage 3 at 0.3699 ns against 0.32 ns at SS, and 32 register clock pins of the drain merge and fill distribution at up to 79.2 ps against 60 ps at TT (cluster-signoff-5). The tree stage now sizes the drivers of slow clock leaves (cluster-cts-13: 33 pins over 45 ps before, 2 after), and the timing ECO gives the driver of a net over its slew limit a faster threshold. On cluster-grt-12's guides 40 register clock pins are still over 50 ps, worst 101.7 ps, on leaves whose drivers are BUFx24 already; sizing them again on the guides stopped the next repair on a tool error (EST-0104, cluster-grt-10 and -11), and a split of such a leaf (`flow/scripts/clock_leaf_split.tcl`, tried on the tile's tree) is not in the flow yet. The repair ECO (`make cluster-eco-repair`) routes such leaves again and repairs slew and hold with new cells; on cluster-route-4 its detailed route never completed.
 - The balance padding leaves each SRAM on its free leaf, about 230 ps before its bank registers at SS; the hold repair now covers the read data with a margin (SS hold passes), and the SRAMs' inputs keep 120 ps or more of hold at SS and 28 ps at FF (cluster-signoff-4; plan, Clocking).
 - The tree scripts name each new buffer's output net apart from the buffer, and `make cluster-net-names` renamed nothing on cluster-route-4.
 - The bump feed points are written from the current floorplan (`make cluster-bumps`, pads kept on the die); the full run cluster-signoff-4 passed the ir check with them (1.34% on VDD).
-- Flat timing of the closed top of cluster-signoff-5 with the recovered tile (flat-4) passes in shift at both corners; in func it reads the FF hold misses as sign-off does (-16.9 ps into feeder 1), so the tiles' inputs no longer read worse flat, and a setup miss at SS of -24.2 ps on the input `drain_ready` into the drain merge's output queue, whose external delay counts from a register clock pin inside PE 5 flat and from the tile's view in sign-off; the gap is not traced yet. flat-5 read the recovered top the same way (-24.2 ps and -16.9 ps). The scan shift simulation of the rebuilt top is in runs/checks.rst (scan-sim-top-5).
+- Flat timing of the closed top of cluster-signoff-5 with the recovered tile (flat-4) passes in shift at both corners; in func it reads the FF hold misses as sign-off does (-16.9 ps into feeder 1), so the tiles' inputs no longer read worse flat, and a setup miss at SS of -24.2 ps on the input `drain_ready` into the drain merge's output queue, whose external delay counts from a register clock pin inside PE 5 flat and from the tile's view in sign-off: the sign-off helper that the SDC calls takes its mean clock arrival over every register it sees, which flat includes the tiles' registers and through the views does not. Flat timing now chooses the reference among the top's own registers (`flow/scripts/flat_timing.tcl`); it has not run on a top of this flow yet. flat-5 read the recovered top the same way (-24.2 ps and -16.9 ps). The scan shift simulation of the rebuilt top is in runs/checks.rst (scan-sim-top-5).
 - Vt recovery is signed off at the tile only. The top's recovery (`make cluster-vtr`, cluster-vtr-3 on the rebuilt top) cut the top's own standard-cell leakage at TT from 0.02084 to 0.01676 mW (-19.6%) with nothing moved, and its sign-off run (cluster-vtr-signoff-3) passes frozen and reads the closed top's misses in slack, clocks and electrical (runs/signoff.rst). The recovery chooses its swaps in func mode and keeps 17 ps of setup there, because the shift mode's port reference arrives 6.3 ps earlier on the tile; this offset was measured on the tile and is not derived for the top. The Vt-mix goals cannot be given to the sign-off command, which has no figure per threshold, so `make vt-share` judges them.
 - `make handoff` builds the tile's views (`make handoff-tile`) and fails on the top's, which do not exist yet. Release 1.0 is not named, since the top is not signed off.
 - Two mutants survive: one changes the order of reads between contexts, which the interface leaves free, and one changes PE 6's read arbiter in the same way. The clock-gate mutant that zero-delay simulation could not see is now caught by test-enable pulses between the clock's edges (runs/bench.rst).
