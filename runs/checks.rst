@@ -381,3 +381,15 @@ Clock cells (2,427), registers and latches (9,040) and 183 cells on shift paths 
 The leakage here is the script's sum over the standard cells at TT with two corners loaded; the sign-off power check's own figure on the workload is in *Sign-off runs*.
 The script counts cells by threshold itself, as ``flow/scripts/vt_share.tcl`` also does for ``make vt-share``, which judges the specification's mix.
 
+
+Flat timing's port reference (flat-ref-1)
+-----------------------------------------
+
+``flow/scripts/flat_timing.tcl`` now defines ``vpe_port_reference``, which ``constraints/vpe_cluster.sdc`` calls in place of the sign-off helper's ``at_mean_arrival`` where it is defined: it takes the helper's own clock latencies, keeps the registers outside ``u_pe0`` to ``u_pe7``, and ranks them by their distance from the mean as the helper does.
+On a level with no tile (the signed-off tile of tile-vtr-signoff-4, its final netlist and SS parasitics, ``constraints/vpe_tile.sdc`` in func, a scratch ``sta`` session), it chose the register that the helper chose::
+
+    helper chose: clk,picker.slot[2].forward_count[1]$_SDFF_PP0_/CLK
+    flat_timing: clk ports referenced to picker.slot[2].forward_count[1]$_SDFF_PP0_/CLK (9040 registers outside the tiles, mean 213.5, off 0.00 ps)
+
+The script also stops when the SDC chose its reference with the helper's own mean (a reference among the tiles' registers); that stop has not been seen on a flat run yet, since no top of this flow is signed off, and the SDC of the run above, which calls the helper, is the input it must reject.
+Flat timing of a top with this reference has not run yet.
