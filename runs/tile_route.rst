@@ -422,3 +422,6 @@ Its first step, ``make tile-closed-abstract``, rebuilt the tile from its RTL and
 
 The closed views were ready 1 hour 50 minutes after the build started (23:45:34 to 01:35:47 UTC), and the tile was signed off 2 hours 27 minutes after it.
 The make run was then stopped, so that the top's detailed route could take fourteen threads once the tile's sign-off had ended, and the top's stages were started one by one (runs/cluster_route.rst).
+
+The project's own checks then ran on the recovered tile of this build (``make scan-sim SCAN_LEVEL=tile``, ``make xcheck``, ``make vt-share``, ``make utilization`` and ``make clock-report`` on the vtr variant and tile-vtr-signoff-4's netlist and SS parasitics), beside the top's global route, and all passed: scan shift on the 8 chains (scan-sim-tile-3), the four-state reset, RVT 90.07% and SLVT 6.30% against at least 30% and at most 35%, the rows over the whole core, and clock skew 31.28 ps at SS and 20.74 ps at FF against 58.8 ps.
+``make handoff-tile`` collected the tile's 12 views with their manifest from the same build (handoff-tile-2).
