@@ -166,6 +166,8 @@ The record named in the last column gives the cause and the fix wherever a run d
    cluster-grt-11, e48e563, vpe_cluster, "as cluster-grt-10 without the legalization inside the incremental route; stopped on EST-0104 the same way", , , , 0, , , cluster_route.rst
    cluster-grt-12, 3d7d71f, vpe_cluster, "global route, hook without the leaf step (56 min at 8 threads; 40 register clock pins over 50 ps on the guides, worst 101.7 ps)", 0.00, 0.00, +0.92 with the margins, 0, , , cluster_route.rst
    flat-ref-1, 1b4a713, vpe_tile, "flat timing's port reference on the tile of tile-vtr-signoff-4: the same register as the sign-off helper", , , , , , , checks.rst
+   scan-sim-tile-3, 1b4a713, vpe_tile, "scan shift simulation of tile-vtr-signoff-4's netlist (8 chains, PASS)", , , , , , , tile_route.rst
+   handoff-tile-2, 1b4a713, vpe_tile, "the tile's 12 hand-off views and manifest from the second rebuild (PASS)", , , , , , , tile_route.rst
 
 Runs cluster-eco-repair-1 and cluster-eco-repair-2 give the detailed router's markers after the second pass of the route that stopped, and flat-3 gives setup and hold in func at the slow corner, since its other sessions were not read.
 Runs cluster-place-8 to cluster-cts-8 give the flow's own figures after each stage (after repair for the trees), and cluster-grt-5 the project's reading of the globally routed database with wires estimated from the route guides, over both corners; cluster-cts-6 and cluster-cts-7 went on to global route only until the next tree was ready. Run tile-vtr-4 repeated tile-vtr-3 on unchanged inputs but a comment, and wrote views identical byte for byte.
