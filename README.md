@@ -13,7 +13,7 @@ The Vt recovery ECO on the signed-off tile (`make tile-vtr`, tile-vtr-3 at commi
 The top at its outline goal is routed with no router marker and is not signed off. It was rebuilt from its placement with the stages' repair of the fifth and sixth passes (runs/cluster_route.rst): 45 ps of hold margin at the tiles' clock pins with the platform's hold buffers for the tree stage's repair, a buffer beside each tile output that keeps under 30 ps of setup, and the global route's repair in its post hook, with hold buffers for its hold repair, a second slew repair on the final guides and hold buffers at the pin where the repair gave up. The global route with the stage's own repair had failed on congestion (cluster-grt-8, GRT-0232); with the repair in the hook it ended with no overflow (cluster-grt-9, commit c82ed4a; cluster-grt-9-hold, commit 0eb89b7), and the detailed route ended with no marker after 21 passes in 2 h 7 min on 14 threads (cluster-route-5). Its latest sign-off run (cluster-signoff-5, flow of commit 0eb89b7, after the timing ECO cluster-eco-11, runs/signoff.rst) says OPEN with 26 checks passed, DRC, LVS, routing, macros, IR drop (1.34%), equivalence, gatesim, mutants and the die-area goal among them. Setup passes at every corner in both modes. Against cluster-signoff-4 the FF hold misses fell from 215 endpoints at -15.6 ps to 12 at -16.9 ps, none of them a tile's input: all run from fill distribution stage 1 into feeder 1, and one also misses by 4.5 ps at TT. 32 clock pins of the drain merge and fill distribution are at up to 79.2 ps at TT (173.4 ps on 7 pins before), and 2 data pins of one net at 0.3699 ns (101 pins to 1.712 ns before). Every miss of the top is listed in `signoff/pending` with its figure.
 A repair ECO with new cells on the routed top (`make cluster-eco-repair`) mends these classes; its runs on cluster-route-4 did not complete, since their detailed route stopped twice on a pin without access point (DRT-1231) and a third time with the machine (cluster-eco-repair-1 to -3, commits ded2e6b to 9cc3ca5), and its run on cluster-route-5 (cluster-eco-repair-4: 34 cells new and 8 resized, 1,005 nets to route, 774 of them scan-enable nets whose wires it destroys) had 5,895 markers after its first detailed-route pass (about 85 minutes on six threads) and 5,952 halfway through its second, with no result (runs/cluster_route.rst).
 On a new machine the tile was rebuilt from an empty build folder and repeated every figure, with SIGNOFF PASS at both of its configurations (tile-signoff-5 and tile-vtr-signoff-3, tile flow of 6046fd4 at commit 335ffd3).
-On a second new machine, `make signoff` was started on an empty build folder: the tile repeated every figure again, with SIGNOFF PASS at both configurations (tile-signoff-6 and tile-vtr-signoff-4, commit 5e11402), 2 hours 27 minutes after the start. The top was then rebuilt stage by stage with the fixes for cluster-signoff-5's misses in its flow (clock leaves sized after the tree, 30 ps of hold margin at feeder 1's fill registers, a slew step in the timing ECO, and flat timing's port reference among the top's own registers; runs/cluster_route.rst, seventh pass): its global route (cluster-grt-12) ended with no overflow in 56 minutes, setup 0.00 ps and hold +0.92 ps with the margins, and its detailed route (cluster-route-6) was down to 3 markers after 7 passes (1 hour 50 minutes on fourteen threads) when this was written, so the top has no sign-off run on this flow yet.
+On a second new machine, `make signoff` was started on an empty build folder: the tile repeated every figure again, with SIGNOFF PASS at both configurations (tile-signoff-6 and tile-vtr-signoff-4, commit 5e11402), 2 hours 27 minutes after the start. The top was then rebuilt stage by stage with the fixes for cluster-signoff-5's misses in its flow (clock leaves sized after the tree, 30 ps of hold margin at feeder 1's fill registers, a slew step in the timing ECO, and flat timing's port reference among the top's own registers; runs/cluster_route.rst, seventh pass): its global route (cluster-grt-12) ended with no overflow in 56 minutes, setup 0.00 ps and hold +0.92 ps with the margins, its detailed route (cluster-route-6) ended with no marker after 8 passes in 1 hour 45 minutes on fourteen threads, and the timing ECO read sign-off's parasitics at setup -5.26 ps at SS on 1 endpoint and hold -5.37 ps at FF on 4 (cluster-eco-12; cluster-signoff-5 had -16.9 ps on 12). Its sign-off runs were running when this was written, so the top has no sign-off verdict on this flow yet. The ECO's new slew step judges the tiles' input pins against a limit that neither the timer nor sign-off applies there, and swapped 62 buffers of the configuration broadcast to LVT for it (runs/cluster_route.rst); it waits for a fix.
 The RTL is frozen (see below).
 
 ## Targets and results
