@@ -143,6 +143,6 @@ Test names are runs of the cluster testbench.
      - No stage after the top's tree repaired a clock leaf's slew, since slew repair leaves clock nets alone: sign-off read 32 clock pins at up to 79.2 ps at TT against 60 ps (cluster-signoff-5). Hold at FF from fill distribution stage 1 into feeder 1's fill registers read 21.9 ps or more worse at sign-off than the global route's estimate, which its repair had taken to the 5 ps margin (-16.92 ps on 12 endpoints). Flat timing chose the ports' reference among the tiles' registers as well, 24.2 ps off the one that the top is signed off on.
      - serious
      - The tree stage gives the driver of every clock leaf with a register clock pin over 45 ps at the slow corner the next size, in rounds (on the global route's guides the same sizing stopped the next repair on a tool error, EST-0104). Feeder 1's fill registers get 30 ps of hold margin. The timing ECO gives the driver of a net over its slew limit a faster threshold. Flat timing picks the ports' reference among the top's own registers.
-     - cluster-cts-13: 33 register clock pins over 45 ps before the sizing, 2 after (BUFx24, 62.4 ps); on cluster-grt-10's guides 23 pins on nine BUFx24 leaves stay over 45 ps, worst 86.6 ps, so the row stays open until the top's next sign-off run
+     - cluster-cts-13: 33 register clock pins over 45 ps before the sizing, 2 after (BUFx24, 62.4 ps); cluster-signoff-6: FF hold -5.37 ps on 4 endpoints, none into feeder 1 (-16.9 ps on 12 before), no slew pin over (2 before), clock-pin slew 102.44 ps at TT on 10 pins (32 at 79.2 ps before), so the row stays open for the clock leaves whose drivers are BUFx24 already
 
 While a row's test or run fails, it is listed as a miss in ``tb/pending`` or ``signoff/pending``.

@@ -167,6 +167,7 @@ The record named in the last column gives the cause and the fix wherever a run d
    cluster-grt-12, 3d7d71f, vpe_cluster, "global route, hook without the leaf step (56 min at 8 threads; 40 register clock pins over 50 ps on the guides, worst 101.7 ps)", 0.00, 0.00, +0.92 with the margins, 0, , , cluster_route.rst
    cluster-route-6, 3d7d71f, vpe_cluster, "detailed route of cluster-grt-12 (14 threads, 8 passes, 1 h 45 min)", , , , 0, 0 (router), , cluster_route.rst
    cluster-eco-12, 5e11402, vpe_cluster, "ECO on cluster-route-6 with sign-off's parasitics: 1 setup swap, 62 slew swaps on tiles' configuration inputs that no limit judges (a fault of the step)", -5.26, , -5.37, 0, 0, , cluster_route.rst
+   cluster-signoff-6, 3d7d71f (cluster-eco-12), vpe_cluster, "sign-off (FAIL on the stale electrical row only; open: slack, clocks)", -7.72, , -5.37, 0, 0, "8,442.5", signoff.rst
    flat-ref-1, 1b4a713, vpe_tile, "flat timing's port reference on the tile of tile-vtr-signoff-4: the same register as the sign-off helper", , , , , , , checks.rst
    scan-sim-tile-3, 1b4a713, vpe_tile, "scan shift simulation of tile-vtr-signoff-4's netlist (8 chains, PASS)", , , , , , , tile_route.rst
    handoff-tile-2, 1b4a713, vpe_tile, "the tile's 12 hand-off views and manifest from the second rebuild (PASS)", , , , , , , tile_route.rst

@@ -4,6 +4,37 @@ Sign-off runs
 Each level was run through the full ``signoff run`` on its routed database, with ``--record``, which wrote ``runs/signoff.csv``.
 The verdicts and every miss are below, and each miss stands in ``signoff/pending`` with its figure.
 
+Top of the seventh pass (cluster-signoff-6)
+-------------------------------------------
+
+``signoff run signoff/vpe_cluster.toml --record -j 10`` (``make signoff-cluster-closed``) ran every check on the closed top (the ``eco`` variant of cluster-route-6 after cluster-eco-12; flow of commit 3d7d71f, ECO of 5e11402) from 05:50 to 06:27, beside the top's Vt recovery and its sign-off run, against the tile's runs tile-signoff-6 and tile-vtr-signoff-4, and ended::
+
+    SIGNOFF FAIL vpe_cluster (not signed off): 26 passed; failed: electrical; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The electrical check failed only on its pending row, under which nothing failed any more (``nothing fails under the pending row vpe_cluster:electrical: remove the row``): no pin is over a slew or capacitance limit, and the row is removed; the recovered top's run read the same for its own row, which is removed too.
+
+============================== =================== ==========================================================
+Figure                         Specification       cluster-signoff-6
+============================== =================== ==========================================================
+Die                            148,800 um2 at most 425.744 x 348.952 um, 148,564 um2 (goals pass)
+Setup WNS                      0 or better         -7.72 ps at SS in func on the output ``scan_out[1]`` from ``u_pe7`` (1 of 181 outputs); +82.9 ps TT, +135.2 ps FF; shift +413.3 ps SS
+Hold WNS                       0 or better         +7.07 ps at SS, -0.12 ps at TT (1 endpoint), -5.37 ps at FF (4 endpoints), in both modes, on the scan path ``u_fill_dist/stage[2].data[117]`` to ``data[118]/SI``
+Clock skew, slow corner                            245.2 ps over every register, insertion 572.4 ps (mean)
+Port-register skew, slow       58.8 ps at most     25.9 ps (passes)
+Clock-pin slew, typical        60 ps at most       102.44 ps on 10 of 13,408 pins, worst ``u_drain_merge/pe_buffer[4].slot[3].data[52]``
+Slew, slow corner              0.32 ns at most     no pin over (passes)
+Static IR drop                 2.0% at most        1.34% (9.40 mV)
+Power, workload                                    151.1 mW, leakage 1.057 mW
+DRC markers judged             0                   0 (275,666 in classes that stock blocks break, not judged)
+LVS                            clean               clean
+Router markers                 0                   0
+Mutants caught                 85%, control 70%    100%, control 95.0%
+============================== =================== ==========================================================
+
+Against cluster-signoff-5: the FF hold misses fell from 12 endpoints at -16.9 ps into feeder 1 to 4 at -5.37 ps, none into feeder 1 (the 30 ps margin there); the TT hold miss from -4.5 to -0.12 ps; the slew misses from 2 pins to none; and the clock-pin slew from 32 pins at up to 79.2 ps to 10 pins, the worst at 102.44 ps on a leaf of the drain merge's PE 4 buffer whose driver is BUFx24 already (101.7 ps on the global route's guides, cluster-grt-12).
+Setup now misses by 7.72 ps on ``scan_out[1]``, an output that cluster-signoff-5 passed; the ECO's reading before its swaps had the slow corner's worst at -5.26 ps on one endpoint.
+The slack and clocks rows in ``signoff/pending`` carry these figures.
+
 Top with the global route's repair in its hook (cluster-signoff-5)
 -------------------------------------------------------------------
 
