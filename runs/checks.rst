@@ -393,3 +393,19 @@ On a level with no tile (the signed-off tile of tile-vtr-signoff-4, its final ne
 
 The script also stops when the SDC chose its reference with the helper's own mean (a reference among the tiles' registers); that stop has not been seen on a flat run yet, since no top of this flow is signed off, and the SDC of the run above, which calls the helper, is the input it must reject.
 Flat timing of a top with this reference has not run yet.
+
+Run flat-6 (flow of commit 3d7d71f, ``make flat-timing SIGNOFF_CLUSTER_OUT=build/signoff/vpe_cluster``, 06:27 to 06:40) timed the closed top of cluster-signoff-6 with the recovered tile of tile-vtr-signoff-4, with the ports referenced among the top's own registers::
+
+    flat_timing: clk ports referenced to u_drain_merge/pe_buffer[3].slot[1].data[29]$_DFF_P_/CLK (13325 registers outside the tiles, mean 572.4, off 0.00 ps)
+    flat_timing: setup WNS 17.5 ps TNS 0.0 ps, hold WNS 7.1 ps TNS 0.0 ps
+    flat_timing: PASS (func, slow)
+    flat_timing: setup WNS 148.6 ps TNS 0.0 ps, hold WNS -5.4 ps TNS -7.5 ps
+    flat_timing: FAIL (func, fast)
+    flat_timing: setup WNS 413.3 ps TNS 0.0 ps, hold WNS 25.8 ps TNS 0.0 ps
+    flat_timing: PASS (shift, slow)
+    flat_timing: setup WNS 678.9 ps TNS 0.0 ps, hold WNS 1.7 ps TNS 0.0 ps
+    flat_timing: PASS (shift, fast)
+
+The mean at SS, 572.4 ps, is sign-off's own mean clock arrival of the same top through the tile views (cluster-signoff-6), and the ``drain_ready`` setup miss of flat-4 is gone: func at SS passes with 17.5 ps.
+Sign-off through the views reads -7.72 ps on ``scan_out[1]`` at SS, which flat timing passes; why the two readings of that output differ was not traced.
+The fast corner's hold miss in func (-5.4 ps, TNS -7.5 ps) is sign-off's (-5.37 ps on 4 endpoints, 7.55 ps in all), the scan path in fill distribution stage 2.

@@ -25,7 +25,7 @@ The RTL is frozen (see below).
 | Tile setup, all corners | 0 or better | +5.83 ps at SS (`rst_n` into `last_pe`), +42.36 ps TT, +63.21 ps FF | tile-signoff-3, tile flow of 788eb1a with the ECO of 3df6963 |
 | Tile hold, all corners | 0 or better | +0.57 ps FF (a scan input), +3.35 ps TT, +5.92 ps SS | tile-signoff-3 (cd9da07) |
 | Top setup and hold | 0 or better | setup -7.72 ps at SS in func on the output `scan_out[1]` (**miss**, 1 of 181 outputs), +82.9 ps TT, +135.2 ps FF; hold +7.07 ps SS, -0.12 ps TT on 1 endpoint and -5.37 ps FF on 4 endpoints, on a scan path in fill distribution stage 2 (**miss**); cluster-signoff-5 read -16.9 ps FF on 12 | cluster-signoff-6, flow of commit 3d7d71f |
-| Flat timing, both levels | 0 or better | shift passes at both corners; func setup -24.2 ps at SS on the `drain_ready` input (**miss**), hold -16.9 ps at FF into feeder 1 (**miss**, as sign-off reads it) | flat-4, flow of commit 0eb89b7 |
+| Flat timing, both levels | 0 or better | shift passes at both corners; func setup +17.5 ps at SS with the ports referenced among the top's registers; hold -5.4 ps at FF (**miss**, as sign-off reads it) | flat-6, flow of commit 3d7d71f |
 | Tile static IR drop | 1.0% | 0.20% (1.42 mV) | tile-signoff-3 (cd9da07) |
 | Top static IR drop | 2.0% | 1.34% (9.40 mV) on VDD at the bump points of the current die | cluster-signoff-6 (3d7d71f) |
 | Tile cells, `CONTEXTS` = 6 | about 34,000 planned (setting 48,000, size check at 1.5 times) | 33,938 synthesized, 36,575 placed | tile-signoff-1, commit 64f27f9 |
@@ -97,7 +97,7 @@ These are the misses and the work still to come, each with the record that gives
 - The balance padding leaves each SRAM on its free leaf, about 230 ps before its bank registers at SS; the hold repair now covers the read data with a margin (SS hold passes), and the SRAMs' inputs keep 120 ps or more of hold at SS and 28 ps at FF (cluster-signoff-4; plan, Clocking).
 - The tree scripts name each new buffer's output net apart from the buffer, and `make cluster-net-names` renamed nothing on cluster-route-4.
 - The bump feed points are written from the current floorplan (`make cluster-bumps`, pads kept on the die); the full run cluster-signoff-4 passed the ir check with them (1.34% on VDD).
-- Flat timing of the closed top of cluster-signoff-5 with the recovered tile (flat-4) passes in shift at both corners; in func it reads the FF hold misses as sign-off does (-16.9 ps into feeder 1), so the tiles' inputs no longer read worse flat, and a setup miss at SS of -24.2 ps on the input `drain_ready` into the drain merge's output queue, whose external delay counts from a register clock pin inside PE 5 flat and from the tile's view in sign-off: the sign-off helper that the SDC calls takes its mean clock arrival over every register it sees, which flat includes the tiles' registers and through the views does not. Flat timing now chooses the reference among the top's own registers (`flow/scripts/flat_timing.tcl`); it has not run on a top of this flow yet. flat-5 read the recovered top the same way (-24.2 ps and -16.9 ps). The scan shift simulation of the rebuilt top is in runs/checks.rst (scan-sim-top-5).
+- Flat timing of the closed top of cluster-signoff-5 with the recovered tile (flat-4) passes in shift at both corners; in func it reads the FF hold misses as sign-off does (-16.9 ps into feeder 1), so the tiles' inputs no longer read worse flat, and a setup miss at SS of -24.2 ps on the input `drain_ready` into the drain merge's output queue, whose external delay counts from a register clock pin inside PE 5 flat and from the tile's view in sign-off: the sign-off helper that the SDC calls takes its mean clock arrival over every register it sees, which flat includes the tiles' registers and through the views does not. Flat timing now chooses the reference among the top's own registers (`flow/scripts/flat_timing.tcl`), and flat-6 of cluster-signoff-6's top passes func at SS (+17.5 ps) and misses only the FF hold that sign-off reads (-5.4 ps). flat-5 read the recovered top the same way (-24.2 ps and -16.9 ps). The scan shift simulation of the rebuilt top is in runs/checks.rst (scan-sim-top-5).
 - Vt recovery is signed off at the tile only. The top's recovery (`make cluster-vtr`, cluster-vtr-3 on the rebuilt top) cut the top's own standard-cell leakage at TT from 0.02084 to 0.01676 mW (-19.6%) with nothing moved, and its sign-off run (cluster-vtr-signoff-3) passes frozen and reads the closed top's misses in slack, clocks and electrical (runs/signoff.rst). The recovery chooses its swaps in func mode and keeps 17 ps of setup there, because the shift mode's port reference arrives 6.3 ps earlier on the tile; this offset was measured on the tile and is not derived for the top. The Vt-mix goals cannot be given to the sign-off command, which has no figure per threshold, so `make vt-share` judges them.
 - `make handoff` builds the tile's views (`make handoff-tile`) and fails on the top's, which do not exist yet. Release 1.0 is not named, since the top is not signed off.
 - Two mutants survive: one changes the order of reads between contexts, which the interface leaves free, and one changes PE 6's read arbiter in the same way. The clock-gate mutant that zero-delay simulation could not see is now caught by test-enable pulses between the clock's edges (runs/bench.rst).
