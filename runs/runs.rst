@@ -169,6 +169,7 @@ The record named in the last column gives the cause and the fix wherever a run d
    cluster-eco-12, 5e11402, vpe_cluster, "ECO on cluster-route-6 with sign-off's parasitics: 1 setup swap, 62 slew swaps on tiles' configuration inputs that no limit judges (a fault of the step)", -5.26, , -5.37, 0, 0, , cluster_route.rst
    cluster-signoff-6, 3d7d71f (cluster-eco-12), vpe_cluster, "sign-off (FAIL on the stale electrical row only; open: slack, clocks)", -7.72, , -5.37, 0, 0, "8,442.5", signoff.rst
    flat-6, 3d7d71f, both, "flat timing of cluster-signoff-6's top with tile-vtr-signoff-4's tile, ports referenced among the top's registers (func SS passes; func FF hold fails as sign-off reads it; shift passes)", +17.5, 0, -5.4, , , , checks.rst
+   cluster-vtr-4, 3d7d71f, vpe_cluster, "Vt recovery of cluster-eco-12 (top's own leakage at TT 0.02092 to 0.01676 mW, RVT 79.20% to 91.41%, SLVT 0); its sign-off run cluster-vtr-signoff-4 had read electrical, slack and clocks as the closed top and was still in its DRC at 07:07, so it has no verdict", , , , , , , cluster_route.rst
    flat-ref-1, 1b4a713, vpe_tile, "flat timing's port reference on the tile of tile-vtr-signoff-4: the same register as the sign-off helper", , , , , , , checks.rst
    scan-sim-tile-3, 1b4a713, vpe_tile, "scan shift simulation of tile-vtr-signoff-4's netlist (8 chains, PASS)", , , , , , , tile_route.rst
    handoff-tile-2, 1b4a713, vpe_tile, "the tile's 12 hand-off views and manifest from the second rebuild (PASS)", , , , , , , tile_route.rst

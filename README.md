@@ -4,7 +4,7 @@ Sonorant-VPE is the stream-triggered vector PE cluster of a CGRA inference accel
 Eight hardened PE tiles (`vpe_tile`) sit in a top level (`vpe_cluster`) with one 256 x 128 operand SRAM per PE, a bank feeder per SRAM, an activation and result chain, a drain merge, a fill distribution bus and a 32-bit APB configuration port.
 Each PE runs six hardware contexts that issue 16-lane INT8 dot products (reduced to saturating INT32) and elementwise add, max and ReLU.
 
-![Routed cluster top at the outline goal (cluster-route-5, flow of commit 0eb89b7; macros grey)](runs/vpe_cluster_routed.png)
+![Routed cluster top at the outline goal (cluster-route-6, flow of commit 3d7d71f; macros grey)](runs/vpe_cluster_routed.png)
 
 **Status: the tile is signed off; the top is not.**
 The PE tile gives **SIGNOFF PASS** at the specification's outline goal (tile-signoff-3 at commit cd9da07, runs/signoff.rst): 94.176 x 112.860 um (10,629 um2 against 10,650), setup +5.83 ps and hold +0.57 ps over SS, TT and FF in both modes, 27 checks passed, DRC, LVS, IR drop, gatesim, equivalence and mutants among them.
