@@ -61,7 +61,7 @@ Test names are runs of the cluster testbench.
    * - DR-10
      - Four ``DOT`` contexts per PE with reductions of four steps need 1.8 drain beats per cycle, and the drain port carries one.
      - minor
-     - None in the hardware, because the cluster has one 128-bit drain port. The sustained ``DOT`` figure is stated for reductions of 8 steps or more, and a PE drains at most about 0.6 results per cycle.
+     - None in the hardware, because the cluster has one 128-bit drain port. The sustained ``DOT`` figure is stated for reductions of 8 steps or more, and a PE drains at most 0.5 results per cycle.
      - ``test=workload``
    * - DR-11
      - The drain buffers, feeder data registers and activation skids alone held more flops than the whole top was estimated at.
@@ -81,7 +81,7 @@ Test names are runs of the cluster testbench.
    * - DR-14
      - A forwarded token that reached a disabled context had no defined outcome, and a lost credit could stop the sending context and then the cluster.
      - serious
-     - The token is dropped and its credit returned at once. Receivers are enabled before senders and disabled after them.
+     - The token is dropped and its credit returned. Receivers are enabled before senders and disabled after them.
      - ``test=reconfig``
    * - DR-15
      - The fill-pending flag was set only by words that had reached the feeder, so it read clear while accepted words were still on the fill bus.

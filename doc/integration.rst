@@ -40,11 +40,12 @@ Clocks and resets
 Pin         Frequency    Shift      Notes
 =========== ============ ========== =============================================================
 ``clk``     850 MHz      100 MHz    core clock
-``pclk``    200 MHz      100 MHz    APB clock, asynchronous to ``clk``, any phase
+``pclk``    200 MHz      100 MHz    APB clock, asynchronous to ``clk``
 ``rst_n``                           core reset, active low, at least 4 ``clk`` cycles low
 ``presetn``                         APB reset, active low, at least 4 ``pclk`` cycles low
 =========== ============ ========== =============================================================
 
+``pclk`` can run at any frequency up to 200 MHz, in any phase to ``clk``.
 Both resets are synchronized inside the cluster, so both clocks must run while either reset is low.
 A shorter pulse may be missed, but a pulse that the synchronizer sees always takes full effect.
 The core is in reset from within three ``clk`` cycles after ``rst_n`` falls until within four cycles after it rises.
@@ -68,7 +69,7 @@ Bring the cluster up in this order:
 
 #. Start ``clk`` and ``pclk``.
 #. Hold ``rst_n`` and ``presetn`` low for at least 4 cycles of their clocks, then release them in either order.
-#. Read ``ID`` (``0x2000``) until it returns ``0x56504501`` without PSLVERR. After ``rst_n`` rises, accesses fail with PSLVERR for at most 20 ``pclk`` cycles.
+#. Read ``ID`` (``0x2000``) until it returns ``0x56504501`` without PSLVERR. After ``rst_n`` or ``presetn`` rises, APB accesses fail with PSLVERR for at most 20 ``pclk`` cycles.
 
 Each PE's drain credits are refilled within 16 ``clk`` cycles after the core reset ends, well before the first APB access can start a context.
 
@@ -92,7 +93,7 @@ To refill the rows of a running context, disable it, wait for ``IDLE``, send the
 A context reads ahead of its issue, so a context enabled before its bank's ``FILL_PENDING`` bit clears can read old rows.
 
 The cluster is designed for 0.9 issues per PE per cycle with four ``DOT`` contexts per PE, reductions of 8 steps or more, activations offered whenever ``act_ready`` is high, and ``drain_ready`` held high.
-A PE drains at most about 0.6 results per cycle, and the drain port carries one result per cycle for the cluster, so short reductions and drained elementwise work run at the drain's rate.
+A PE drains at most 0.5 results per cycle, and the drain port carries one result per cycle for the cluster, so short reductions and drained elementwise work run at the drain's rate.
 
 Activation stream and abutment
 ------------------------------

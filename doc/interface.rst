@@ -78,7 +78,7 @@ A PE with no enabled stream-fed context takes every token and drops it.
 ``act_ready`` therefore follows the slowest PE, delayed by the chain, and falls for the whole cluster while any enabled stream-fed context is full.
 A disabled context, a context that is disabling and a context that has failed with a configuration error never hold up the stream.
 
-A context that is enabled while tokens flow receives the tokens that its PE takes from the first cycle in which the enable has taken effect (see `Configuration timing`_).
+A context that is enabled while tokens flow receives the tokens that its PE takes from the edge given under ``cfg_*`` in `Tile port timing`_.
 It never receives part of a token.
 
 Fill port
@@ -87,6 +87,7 @@ Fill port
 Each accepted fill word is written to row ``fill_addr[7:0]`` of bank ``fill_addr[10:8]``.
 Words for one bank are written in the order they were accepted.
 The order between banks is free.
+The port takes up to one word per cycle, and an idle bank takes one word every 4 cycles (banks 0 and 7), 5 (1 and 6), 6 (2 and 5) or 7 (3 and 4).
 
 A bank feeder gives a fill write the SRAM only in a cycle with no PE read, except that a fill word that has waited 16 cycles at the feeder takes the next cycle.
 ``FILL_PENDING[b]`` is 1 from the cycle after a word for bank ``b`` is accepted at the fill port until the cycle after the last such word is written into the SRAM.
@@ -111,9 +112,9 @@ Results of one PE leave in the order in which they were issued.
 Results of different PEs are merged round-robin, and their order is free.
 ``drain_valid`` and ``drain_data`` hold until the transfer.
 
-The drain merge keeps six result entries for each PE.
+The drain merge keeps six result entries for each PE and a three-entry output queue shared by all PEs, and returns a PE's credit when its result enters that queue.
 A PE issues an operation that writes a drain result only while it holds a drain credit, so the merge never overflows and never pushes back on the PE.
-When ``drain_ready`` stays low, each PE stops after six results, its stream-fed contexts fill, and ``act_ready`` falls.
+When ``drain_ready`` stays low, each PE stops after six to nine results, 51 for the cluster, its stream-fed contexts fill, and ``act_ready`` falls.
 
 APB
 ---
@@ -121,7 +122,7 @@ APB
 The APB port is APB3 on ``pclk``.
 An access starts in the first cycle with ``apb_psel`` and ``apb_penable`` high and ends in the cycle where ``apb_pready`` is high.
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from flops.
-An access that reaches a context or tile register takes about 8 ``pclk`` cycles, because it crosses into the core domain and back.
+An access that reaches a context or tile register crosses into the core domain and back, and takes at most 8 ``pclk`` cycles, the setup cycle included, at 200 MHz against 850 MHz.
 
 Address map
 ~~~~~~~~~~~
@@ -173,6 +174,7 @@ Field Name      Access Bits Function
 
 Fields 2 to 9 can be written only while the context is idle (``IDLE`` is 1).
 A write to them at any other time is ignored and sets ``IGNORED``.
+A write that meets the completion of a disable is either ignored, with ``IGNORED`` set, or taken in full, and which one is free.
 Writes to ``STATUS`` and to unlisted fields are ignored without a flag.
 Unused bits read 0.
 Every register resets to 0, except ``STATUS``, which reads ``IDLE`` (0x02) after reset.
@@ -202,6 +204,7 @@ The first offset is ``BASE``.
 Each later offset is the previous one plus ``STRIDE0``, or plus ``STRIDE1`` where the innermost loop wraps, or plus ``STRIDE2`` where the middle loop wraps too, in 8-bit arithmetic.
 When the outer loop wraps, the nest starts again at ``BASE``, and it repeats until the context is disabled.
 An offset of ``R`` or more sets ``ERR_REGION`` and disables the context before any row outside the region is read.
+The error is set when the generator reaches that offset, up to four reads ahead of issue, so how many of the operands read before it are issued is free.
 
 As an example, ``BASE`` 2, ``COUNT0`` 1, ``COUNT1`` 1, ``COUNT2`` 0, ``STRIDE0`` 1 and ``STRIDE1`` 3 give the offsets 2, 3, 6, 7, 2, 3, 6, 7 and so on.
 
@@ -246,7 +249,7 @@ A context with ``DST`` = 1 sends its results to the A queue of context ``DST_CTX
 It holds four forward credits, loaded at enable, and takes one for each result.
 The receiving PE returns the credit when the token leaves its A queue, by issue, flush or drop, and the credit goes back to the sending context alone.
 
-A forwarded token that reaches a context of the receiving PE that is not running is dropped and its credit returned at once.
+A forwarded token that reaches a context of the receiving PE that is not running is dropped and its credit returned, at the time given in `Tile port timing`_.
 A forwarded token that reaches a running context with ``SRC`` = 0 is dropped, its credit returned, and that context fails with ``ERR_STRAY``.
 Enable the receiving context before the sending one, and disable the sender before the receiver.
 
@@ -300,7 +303,7 @@ An access in the first ``pclk`` cycle after      PSLVERR while the flags clear, 
 either reset ends
 ================================================ ================================================================
 
-After ``rst_n`` rises, APB accesses fail with PSLVERR for at most 20 ``pclk`` cycles.
+After ``rst_n`` or ``presetn`` rises, APB accesses fail with PSLVERR for at most 20 ``pclk`` cycles.
 Leave at least 20 ``pclk`` cycles between the end of one reset and the start of the next.
 A second reset inside that window can clear its flag on the echo of the first, so an access started in the window may complete normally instead of with PSLVERR. No access is replayed in that case either.
 
@@ -359,6 +362,7 @@ Tile port timing
 ``cfg_*``
   ``cfg_sel`` is high for exactly one cycle per access, with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` valid in that cycle.
   The tile samples them at the edge that ends that cycle, and a write takes effect at the next edge.
+  A context enabled by a write that the tile samples at edge ``t`` receives the stream tokens that the tile takes from edge ``t + 2`` on.
   Read data is on ``cfg_rdata`` from the second cycle after the ``cfg_sel`` cycle until the next read of the tile.
   The top starts no new access to a tile within three cycles of the last.
 
@@ -370,13 +374,16 @@ Tile port timing
 ``rd_rsp_*``
   Each transferred request returns exactly one ``rd_rsp_valid`` pulse, in request order.
   Without contention the response is on ``rd_rsp_*`` in the third cycle after the cycle in which the request was transferred.
+  With contention it comes later, and the tile takes a response in any later cycle, with at most eight reads outstanding.
 
 ``res_*``, ``fwd_in_*``
   ``res_valid`` is a one-cycle pulse per result.
   The chain stage passes a forwarded result to ``fwd_in_*`` of the next PE after one register.
+  A forwarded token sampled at the edge that samples its receiver's enable write is dropped with its credit returned, and one sampled at a later edge is received.
 
 ``fwd_crd_*``, ``drn_crd_in``
   One credit per pulse.
+  A dropped token's credit is on ``fwd_crd_out_*`` from the second edge after the token is sampled, later only while other credits wait.
   The drain merge returns its six credits to each PE starting in the fourth cycle after the top's reset ends, which is after the tile's reset ends.
 
 Operand round trip

@@ -139,7 +139,7 @@ The chain stage in the top passes it to the drain merge, or after one register t
 
 A forwarding context holds four credits for the A queue of context ``DST_CTX`` in the next PE, loaded at enable.
 The receiving PE returns the credit, with the stored sender index, when the token leaves the A queue by issue, flush or drop, so the credit goes back to the sending context alone.
-A forwarded token that reaches a context that is not running is dropped, and its credit is returned at once.
+A forwarded token that reaches a context that is not running is dropped, and its credit is returned.
 A forwarded token that reaches a running context with ``SRC`` 0 is dropped with its credit returned, and that context fails with ``ERR_STRAY``.
 You therefore enable a receiving context before its sender, and disable the sender before the receiver.
 
@@ -158,7 +158,7 @@ Context fields 2 to 9 can be written only while the context is idle, and any oth
 
 A write of 1 to ``ENABLE`` of an idle context checks its destination.
 If the check passes, the context starts from loop position zero with empty queues, a cleared accumulator, a cleared reduction count and four forward credits.
-It joins the activation accept rule at once and receives the tokens that its PE takes from then on.
+It joins the activation accept rule at once and receives the tokens that its PE takes from the edge after the write takes effect.
 
 A write of 0 to ``ENABLE``, or a configuration error while running, starts a disable.
 The context stops issuing and reading, and leaves the accept rule, in that cycle.
@@ -233,18 +233,17 @@ Drain merge
 
 The merge keeps a 6-entry buffer for each PE, each entry holding a 128-bit result and its 4-bit context index.
 Each entry is written through its own clock gate.
-The merge moves results round-robin over the PEs into its output register, which drives ``drain_*`` with ``drain_tag`` set to ``{pe, context}``.
+The merge moves results round-robin over the PEs into a three-entry output queue, whose head drives ``drain_*`` with ``drain_tag`` set to ``{pe, context}``.
 Results of one PE leave in issue order.
-From the fourth cycle after the top's reset ends, the merge returns six drain credits to each PE, and afterwards one credit for each entry that leaves.
-When ``drain_ready`` stays low, each PE stops after six results.
+From the fourth cycle after the top's reset ends, the merge returns six drain credits to each PE, and afterwards one for each result that moves into the output queue.
+When ``drain_ready`` stays low, each PE stops after six to nine results.
 
 Fill distribution
 ~~~~~~~~~~~~~~~~~
 
 The fill port has an input register with ``fill_ready`` from a flop.
 The bank is decoded from ``fill_addr[10:8]``, and the word travels west to east along the SRAM row on a pipelined bus to the eight feeders.
-Each feeder holds one fill word until its bank takes it.
-The bus stops while the addressed feeder still holds a word, so the words for one bank are written in the order they were accepted.
+The input register releases a word only when its bank has no earlier word on the bus or at its feeder, so the words for one bank are written in order, and a word for such a bank holds up the words behind it.
 
 APB slave and configuration bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,16 +317,18 @@ Cycle  Event
 8      token in the receiver's input register, counted
 9      receiver granted, token popped (at the earliest)
 10     receiver's registered grant selects the sender index
-11     credit on ``fwd_crd_out_*``
-12     credit in the chain stage register
-13     credit in the sender's input register, counted
-14     credit spent again (at the earliest)
+11     sender index in the receiver's pop register
+12     credit counted in the receiver's credit return
+13     credit on ``fwd_crd_out_*``
+14     credit in the chain stage register
+15     credit in the sender's input register, counted
+16     credit spent again (at the earliest)
 ====== ========================================================================
 
-The loop takes about 14 cycles when the receiver pops at once.
-Four credits then carry a forwarding context at 4 / 14 = 0.29 issues per cycle, against the 0.225 that it needs in a PE of four contexts at 0.9.
+The loop takes about 16 cycles when the receiver pops at once.
+Four credits then carry a forwarding context at 4 / 16 = 0.25 issues per cycle, against the 0.225 that it needs in a PE of four contexts at 0.9.
 The loop may grow to 17 cycles, including the wait of the token in the receiver's A queue, before the rate falls below 0.225.
-Each register added to this loop costs about 7% of a forwarding context's rate.
+Each register added to this loop costs about 6% of a forwarding context's rate.
 
 Drain credit loop
 ~~~~~~~~~~~~~~~~~
@@ -338,12 +339,14 @@ Cycle  Event
 0      context granted in P0, drain credit taken
 6      result on ``res_*``
 7      result in the merge's buffer entry
-8      result in the drain output register, entry freed, credit on ``drn_crd_in``
-9      credit in the tile's input register, counted
-10     credit spent again (at the earliest)
+8      merge grant selects the entry, entry freed
+9      result in the output queue, on ``drain_*``, credit counted in the merge
+10     credit on ``drn_crd_in``
+11     credit in the tile's input register, counted
+12     credit spent again (at the earliest)
 ====== ========================================================================
 
-The loop takes about 10 cycles, so six entries let one PE drain at most about 0.6 results per cycle.
+The loop takes about 12 cycles, so six entries let one PE drain at most 0.5 results per cycle.
 Elementwise results drained on every issue are limited to that rate in one PE, and the drain port carries one result per cycle for the cluster.
 When four contexts end a reduction together, they take four credits, and the two left keep the other issues going while the merge drains.
 
@@ -408,12 +411,9 @@ Tile
 ~~~~
 
 The tile is a rectangle of width ``W`` and height 1.2 ``W``, sized so that the routed tile sits at 62% utilization.
-The outline is derived from the synthesized cells with scan flops, to which the lockup latches and port buffers are added.
-Scan hold repair, the clock tree and timing repair add 8 to 24% on this kit, and the growth stays near the low end when placement meets timing, so 12% is assumed.
-At ``CONTEXTS`` 6 the floorplan of run tile-place-4 counts about 6,020 um2 of cells, 6,740 um2 with 12% growth, and a core of about 10,870 um2 at 62%.
-With a core margin of 0.54 um, the width snapped to whole sites and M5 tracks and the height to row pairs, the outline is 96.336 x 115.560 um.
-The placed tile sits at 55.0% utilization (run tile-place-4).
-The growth remains an assumption until the first routed tile measures it, and the outline is derived again from that tile.
+The outline is derived from the routed cell area with taps at the RTL freeze, 6,467 um2 (run tile-route-2), which needs a core of about 10,430 um2 at 62%.
+With a core margin of 0.54 um, the width snapped to whole sites and M5 tracks and the height to row pairs, the outline is 94.176 x 112.860 um.
+The signed-off tile sits at 61.6% utilization (run tile-signoff-3).
 
 =========================== ============== ==============================================================
 Edge (orientation R0)       Layers         Ports
@@ -483,10 +483,9 @@ north       none
 Each channel is drawn 9.808 um wide, 0.192 um under the limit, so that it stays within 10 um after the tiles and macros snap to their tracks.
 The die is 4 ``W`` + 5 x 9.808 um wide, for four tiles and five channels (west, three between tiles, east).
 It is 2 x 1.2 ``W`` + 84 + 4 x 9.808 um high, for two tile rows, the 84 um SRAM row, and four channels (south, two beside the SRAM row, north margin), where 1.2 ``W`` is the tile's height after snapping.
-With the tile of 96.336 x 115.560 um the die is 434.384 x 354.352 um, and the widest channel measured after placement is 9.876 um (run cluster-place-3).
-Each SRAM column is as wide as a tile, which leaves 62.896 um between the two macros for the feeders and their hold buffers.
-The top's own cells take about 7,270 um2 at placement (run cluster-place-3), under a third of the 25,250 um2 that the SRAM row leaves beside the macros, so the die size is set by the tiles and the SRAM height.
-Global placement estimates a congestion of 1.218 in that run, which is high for the channels, and the top's global route, which has not been run yet, decides whether they route.
+With the tile of 94.176 x 112.860 um the die is 425.744 x 348.952 um (run cluster-place-6).
+Each SRAM column is as wide as a tile, which leaves 60.736 um between the two macros for the feeders and their hold buffers.
+The top's own cells take 8,442 um2 in the routed top (run cluster-signoff-6), about a third of the 24,527 um2 that the SRAM row leaves beside the macros, so the die size is set by the tiles and the SRAM height.
 
 Clocking
 --------
@@ -574,7 +573,8 @@ The M7 straps land on each tile's M6 straps, and each SRAM's M4 pins are reached
 The top is fed at the bumps of the chip, one for each rail every 50 um in both directions, with the ``VSS`` grid offset by 25 um in x and y from the ``VDD`` grid.
 Each bump is taken as a pad 16 um square over the M9 straps.
 It feeds every strap of its rail that lies under it, at points 4 um apart along the strap, because a single point would force the bump's whole current through one spot of the thin M9.
-``flow/scripts/cluster_bumps.tcl`` writes these points for sign-off from the top's floorplan (``make cluster-bumps``), 63 bumps with 455 points on ``VDD`` and 56 bumps with 374 points on ``VSS``.
+``flow/scripts/cluster_bumps.tcl`` writes these points for sign-off from the top's floorplan (``make cluster-bumps``).
+The committed points are 56 bumps with 420 points on ``VDD`` and 48 bumps with 330 points on ``VSS``, written from the floorplan of run cluster-route-3.
 
 The SRAM models carry no power, so each SRAM is taken at 5 mW, 40 mW for the eight.
 This figure is an estimate and is marked as one wherever it enters a result.
