@@ -48,7 +48,7 @@ Pin         Frequency    Shift      Notes
 ``pclk`` can run at any frequency up to 200 MHz, in any phase to ``clk``.
 Both resets are synchronized inside the cluster, so both clocks must run while either reset is low.
 A shorter pulse may be missed, but a pulse that the synchronizer sees always takes full effect.
-The core is in reset from within three ``clk`` cycles after ``rst_n`` falls until within four cycles after it rises.
+The core is in reset from within three ``clk`` cycles after ``rst_n`` falls until within four cycles after it rises, or five after a pulse that the synchronizer sees at one edge alone.
 A core reset clears the contexts and loses whatever tokens, fill words and results are inside, but it keeps the SRAM contents.
 Each reset can be applied alone, and the other domain keeps running.
 

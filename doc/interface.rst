@@ -60,7 +60,8 @@ Event                      Effect
 ``rst_n`` low              Every core register returns to its reset state, the SRAM contents excepted.
                            ``act_ready``, ``fill_ready`` and ``drain_valid`` are low while the core is
                            in reset, which starts within three ``clk`` cycles after ``rst_n`` falls
-                           and ends within four cycles after it rises.
+                           and ends within four cycles after it rises, or within five after a
+                           pulse that the synchronizer sees at one edge alone.
                            Accepted tokens, fill words and results still inside are lost.
                            The APB domain keeps running, see `Configuration handshake and resets`_.
 ``presetn`` low            The APB slave returns to idle and holds ``apb_pready`` low.

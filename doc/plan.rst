@@ -33,7 +33,8 @@ shift  1           10 ns        10 ns         scan shift paths through every cha
 
 Each reset pin enters its own domain through a reset synchronizer (``vpe_reset_sync``) of two flops and reaches the logic as a synchronous reset.
 The kit's scan flops have no asynchronous reset, so no flop past the synchronizer is reset asynchronously.
-The top registers the synchronized core reset once more for each tile and drives it to the tile's ``rst_n``, so the tile has no asynchronous input.
+The top holds the synchronized core reset low for at least two cycles, since a pulse that the synchronizer sees at one edge alone would leave the top's ready and valid outputs, which take the reset one cycle early, out of step with the state behind them.
+The top registers that reset once more for its own state and each tile, and drives it to the tile's ``rst_n``, so the tile has no asynchronous input.
 Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles, with both clocks running.
 While the logic behind a port is in reset, its ready or valid output is low and the port accepts nothing.
 The effect of each reset at the ports is listed in *Sonorant-VPE interface*, section Resets.
@@ -606,9 +607,18 @@ A full load then takes about 10,700 shift cycles (8 x 1,129 + 1,664), which is 1
 RTL freeze
 ----------
 
-The RTL is frozen at commit 50ae1e4, which set ``CONTEXTS`` to 6 and is the last commit that changed ``rtl/``.
+The RTL was frozen at commit 50ae1e4, which set ``CONTEXTS`` to 6.
 The first full pass of both levels, through routing and sign-off, ran on that RTL.
 A later change to the RTL needs a reason from a report, a review or a failing test, and is listed here with that reason.
+
+=============== ================================================ ===============================================================
+Unit            Change                                           Reason
+=============== ================================================ ===============================================================
+``vpe_cluster`` The synchronized core reset is held low for at   A ``rst_n`` pulse that the synchronizer saw at one ``clk`` edge
+                least two cycles (the top only, the tile is      let a result from before the reset leave ``drain_*`` and left a
+                unchanged).                                      PE with seven drain credits, so a later drain stall lost a
+                                                                 result (``test=core_reset``, one-edge case).
+=============== ================================================ ===============================================================
 
 Die sizes at the freeze:
 

@@ -9,8 +9,9 @@ BENCH_RUNS := test=ops test=sat32 test=workload test=forward test=stalls test=fi
               test=reconfig test=errors test=drain_all test=core_reset test=apb_reset test=stalls,seed=2,clk_scale=1.7
 
 # Four build threads, no tracing, and large functions split to shorten the build
+# VPE_RTL_PROBES compiles the testbench's probes of RTL signals, which gate netlists do not keep.
 BENCH_FLAGS := --binary --timing -O3 --x-assign fast --x-initial fast -j 4 --output-split 10000 --output-split-cfuncs 1000 \
-               -Wno-fatal -Wno-lint -Wno-style --top-module vpe_tb
+               -Wno-fatal -Wno-lint -Wno-style --top-module vpe_tb +define+VPE_RTL_PROBES
 
 RUN ?=
 

@@ -34,6 +34,9 @@ module vpe_cluster (
   output [8:0] scan_out
 );
 
+  wire core_reset_sync_n;
+  reg core_reset_sync_last_n;
+  reg core_reset_sync_prior_n;
   wire core_reset_early_n;
   wire apb_reset_n;
   reg core_reset_n;
@@ -92,7 +95,7 @@ module vpe_cluster (
   vpe_reset_sync u_core_reset_sync (
     .clk(clk),
     .reset_in_n(rst_n),
-    .reset_out_n(core_reset_early_n)
+    .reset_out_n(core_reset_sync_n)
   );
 
   vpe_reset_sync u_apb_reset_sync (
@@ -101,8 +104,22 @@ module vpe_cluster (
     .reset_out_n(apb_reset_n)
   );
 
+  // Hold the core reset low for at least two cycles
+  // A pulse that the synchronizer sees at one edge alone is held for a second
+  // cycle, which ends that reset one cycle later. A longer pulse passes unchanged.
+  // The early and the registered reset then share at least one edge: state
+  // that the registered reset clears cannot refill an output that the early
+  // reset has cleared, and a tile output loaded at the edge where the tile's
+  // reset begins is sampled while the top's registered reset still acts.
+  always @(posedge clk) begin
+    core_reset_sync_last_n <= core_reset_sync_n;
+    core_reset_sync_prior_n <= core_reset_sync_last_n;
+  end
+
+  assign core_reset_early_n = core_reset_sync_n & (core_reset_sync_last_n | ~core_reset_sync_prior_n);
+
   // Register the core reset for the tiles and the top logic
-  // Ready outputs and the tile selects use the synchronizer output, one cycle
+  // Ready outputs and the tile selects use the early reset, one cycle
   // earlier, so that they are low in every cycle of the reset.
   always @(posedge clk) begin
     core_reset_n <= core_reset_early_n;

@@ -2,6 +2,7 @@ Testbench and mutants
 =====================
 
 The testbench drives only the ports of ``vpe_cluster`` and checks every result against the reference model.
+The project's own build (``make bench``) adds one probe inside the top, compiled under ``VPE_RTL_PROBES``, which watches the tiles' forward inputs through each core reset; sign-off's builds leave it out, since gate netlists do not keep those names.
 Sign-off builds it with Verilator and runs its twelve runs on the RTL.
 The tile is tested where it stands, as ``u_pe0`` to ``u_pe7`` of the same bench.
 
@@ -17,6 +18,30 @@ The context had been disabled and enabled again, and the model let the closed ep
 Its first result of the new epoch happened to equal what the old epoch would have made from that token, so the model matched it to the wrong epoch and every later result failed.
 The model now ends a closed epoch at the last token accepted before the disable, and the run passes in both builds, with random initial values and with three seeds.
 The passing run in the project's own build had been on an older RTL snapshot, which is why the two builds disagreed.
+
+Core reset at one clock edge
+----------------------------
+
+``test=core_reset`` ends with a case that pulls ``rst_n`` low from 0.1 to 0.5 ns before one rising ``clk`` edge to 0.1 to 0.5 ns after it, so that the synchronizer sees the pulse at that edge alone.
+It runs a 6-cycle pulse for comparison, then one one-edge pulse under forwarding chains in every PE and three under forwarding chains with drained ``ADD`` contexts in every PE, and then stalls the drain.
+It checks the ports through each reset, ``DRAIN_CREDITS`` and the other reset values of every PE afterwards, the number of results that the stall holds, that every result leaves exactly once after the stall, and with the probe that no forwarded result reaches a tile after the top's reset acts.
+
+With the bench of this change on the RTL of commit 0c9aace (``make bench`` with that commit's ``vpe_cluster.v``), the run fails (6.57 s)::
+
+   ERROR [59746] forward probe: result from before the core reset at fwd_in, pe_fwd_valid 01101010 loaded 1 edges after the reset first acted
+   ERROR [71202] one-edge core reset 1: drain_valid 1 after the core reset took effect
+   ERROR [71202] drain pe 6 context 0: got bef87f36..., no result expected from pe 6 context 0
+   ERROR [72407] one-edge core reset 1: pe 1 DRAIN_CREDITS: register 07c8 reads 00000007, expected 00000006 under mask ffffffff
+   [104546] drain stall: PEs stopped after 7 8 7 6 6 6 6 6 results, 52 in all
+   ERROR [104546] drain stall: 52 results issued, expected 51
+   ERROR [104555] drain pe 1 context 3: got 551c800b..., expected pe 1 context 3 (epoch 189) result 0: 3872c880...
+
+The drain merge's output queue was refilled by state that the one-cycle early reset had already passed, a tile result made at the edge where the top's reset acted entered the merge and the chain stage after their reset had ended, and the merge then returned a seventh credit, so a later stall lost a result.
+The top now holds the synchronized core reset low for at least two cycles, so its early and registered resets share an edge (*Sonorant-VPE specification*, section RTL freeze).
+On the mended RTL the run passes, the stall holds 7 7 7 6 6 6 6 6 results, 51 in all, and seeds 2 to 12 pass with no stale forwarded result.
+The readies are back 2.50 cycles after ``rst_n`` rises after the 6-cycle pulse and 3.57 to 3.91 cycles after the one-edge pulses, within the interface's four; inside the tiles the reset of a one-edge pulse now ends 4.57 to 4.91 cycles after ``rst_n`` rises, which the interface states.
+The run takes 111,909 cycles (45,124 before the case), and in ``make bench`` on the mended RTL the twelve runs pass in 31.9 s of simulation, 8.20 s of it in ``test=core_reset``.
+The probe catches the stale forwarded result in every seed when forwarding runs alone, and in about 4 of 10 passes when the drained contexts slow the stream, so that pass is kept.
 
 Mutants
 -------

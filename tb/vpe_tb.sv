@@ -13,6 +13,9 @@ module vpe_tb;
   localparam int WINDOW_SLACK = 48;
   localparam int WINDOW_AHEAD = 400;
 
+  // Shared output queue of the drain merge
+  localparam int DRAIN_OUTPUT_ENTRIES = 3;
+
   // Errors before a run stops
   localparam int ERROR_LIMIT = 20;
 
@@ -155,6 +158,15 @@ module vpe_tb;
   int apb_reset_low_cycles;
   longint reset_release_pclk;
   bit apb_immediate;
+
+  // Core reset port check state
+  real reset_rise_ns;
+  real reset_exit_cycles;
+  bit reset_exit_done;
+  bit drain_quiet;
+
+  // Enables of forwarding contexts
+  longint forward_enables;
 
   // Random bits that the slave must ignore
   vpe_random apb_noise = new(7);
@@ -310,6 +322,51 @@ module vpe_tb;
       end
     end
   end
+
+`ifdef VPE_RTL_PROBES
+  // Watch the forward valids of the top through each core reset
+  // The window opens at the first edge at which the top's registered core reset acts and closes at the next enable of
+  // a forwarding context. A pulse inside it carries a result from before the reset, which a tile drops at an idle
+  // context without a trace at the cluster ports, so only this probe inside the top sees it. Gate netlists do not
+  // keep these names, so the probe is compiled only where VPE_RTL_PROBES is defined.
+  bit forward_window;
+  longint forward_window_enables;
+  longint forward_window_start;
+  longint forward_seen;
+  int forward_stale;
+
+  initial begin
+    wait (started);
+    note("forward probe: watching dut.pe_fwd_valid through every core reset");
+  end
+
+  always @(negedge clk) begin
+
+    // Check the window, or count forwarded results outside it
+    if (forward_window) begin
+      if (forward_enables != forward_window_enables) begin
+        forward_window = 0;
+        note($sformatf("forward probe: window closed by a forwarding enable after %0d cycles, %0d stale pulses", cycle - forward_window_start, forward_stale));
+      end else if (dut.pe_fwd_valid !== 8'h00) begin
+        forward_stale++;
+        fail($sformatf("forward probe: result from before the core reset at fwd_in, pe_fwd_valid %08b loaded %0d edges after the reset first acted",
+                       dut.pe_fwd_valid, cycle - forward_window_start));
+      end
+    end else if (checking && dut.pe_fwd_valid !== 8'h00) begin
+      forward_seen += $countones(dut.pe_fwd_valid);
+    end
+
+    // Open the window when the registered reset acts at the next edge
+    if (checking && !forward_window && dut.core_reset_n === 1'b0) begin
+      forward_window = 1;
+      forward_window_enables = forward_enables;
+      forward_window_start = cycle + 1;
+      forward_stale = 0;
+      note($sformatf("forward probe: core reset acts at the next edge, after %0d forwarded results at fwd_in", forward_seen));
+      forward_seen = 0;
+    end
+  end
+`endif
 
   // Pulse scan_en across falling edges of clk
   // A correct clock gate ignores a test-enable pulse that ends before the rising edge, but a gate clocked from
@@ -522,6 +579,7 @@ module vpe_tb;
     if (!quiet) low = (low > WINDOW_SLACK) ? low - WINDOW_SLACK : 0;
     outcome = model.enable(pe, index, low, low + WINDOW_AHEAD);
     if (verbose && outcome == ENABLE_OK) note($sformatf("enable %s from token %0d", model.epochs[model.current_epoch(pe, index)].describe(), low));
+    if (outcome == ENABLE_OK && model.settings[pe][index].dst == 1) forward_enables++;
     reg_write(context_address(pe, index, FIELD_CTRL), 1);
     if (outcome == ENABLE_OK) model.limit_start(model.current_epoch(pe, index), model.stream.size());
   endtask
@@ -536,6 +594,7 @@ module vpe_tb;
     low = (low > WINDOW_SLACK) ? low - WINDOW_SLACK : 0;
     outcome = model.enable(pe, index, low, low + WINDOW_AHEAD);
     if (outcome != ENABLE_OK) fail($sformatf("pe %0d context %0d: model predicts status bit %0d at enable", pe, index, outcome));
+    if (outcome == ENABLE_OK && model.settings[pe][index].dst == 1) forward_enables++;
     apb_retry(1, context_address(pe, index, FIELD_CTRL), 1, 20, data, failures);
     if (first_cycle) check_refused(failures, $sformatf("enable of pe %0d context %0d", pe, index));
     model.limit_start(model.current_epoch(pe, index), model.stream.size());
@@ -1788,6 +1847,239 @@ module vpe_tb;
     hold_checks = 1;
     check_reset_state("after the shortest core reset");
     wait_quiet("after the shortest core reset", 5000);
+
+    reset_at_one_edge();
+  endtask
+
+  // Pull rst_n low around one rising clk edge
+  // rst_n falls before_ns ahead of the edge and rises after_ns behind it, so the first synchronizer flop samples it
+  // low at that edge alone.
+  task automatic core_reset_edge(real before_ns, real after_ns);
+    reset_spacing();
+    @(negedge clk);
+    hold_checks = 0;
+    #(clk_period_ns / 2.0 - before_ns);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(after_ns);
+    rst_n = 1'b1;
+    reset_release_pclk = pclk_cycle;
+  endtask
+
+  // Check the ports through one core reset
+  // The model drops the contexts only at the last falling clk edge within three cycles after rst_n falls, because a
+  // result transferred before the reset has taken effect is still owed.
+  task automatic watch_core_reset(string what);
+    real fall_ns;
+    real entry_ns;
+    real act_ns;
+    real fill_ns;
+    real exit_ns;
+    bit entered;
+    reset_rise_ns = -1.0;
+    act_ns = -1.0;
+    fill_ns = -1.0;
+    entered = 0;
+    wait (rst_n === 1'b0);
+    fall_ns = $realtime;
+    entry_ns = fall_ns + 3.0 * clk_period_ns + 0.001;
+    fork
+      begin
+        wait (rst_n === 1'b1);
+        reset_rise_ns = $realtime;
+      end
+    join_none
+
+    forever begin
+      real edge_ns;
+      @(negedge clk);
+      edge_ns = $realtime - clk_period_ns / 2.0;
+
+      // Skip the edges before the entry bound
+      if ($realtime + clk_period_ns <= entry_ns) continue;
+
+      // Expect quiet ports from the entry bound
+      if (!entered || rst_n !== 1'b1) begin
+        if (act_ready !== 1'b0 || fill_ready !== 1'b0 || drain_valid !== 1'b0) begin
+          fail($sformatf("%s: port active %0.2f cycles after rst_n fell: act_ready %b fill_ready %b drain_valid %b",
+                         what, ($realtime - fall_ns) / clk_period_ns, act_ready, fill_ready, drain_valid));
+        end
+      end
+      if (!entered) begin
+        entered = 1;
+        model.core_reset();
+        continue;
+      end
+      if (drain_valid !== 1'b0) fail($sformatf("%s: drain_valid %b after the core reset took effect", what, drain_valid));
+
+      // Find the edge where both readies are back
+      if (reset_rise_ns >= 0.0) begin
+        if (act_ns < 0.0 && act_ready === 1'b1) act_ns = edge_ns;
+        if (fill_ns < 0.0 && fill_ready === 1'b1) fill_ns = edge_ns;
+        if (act_ns >= 0.0 && fill_ns >= 0.0) break;
+        if (edge_ns > reset_rise_ns + 4.0 * clk_period_ns + 0.001) break;
+      end
+    end
+
+    // Check the exit bound
+    exit_ns = (act_ns < 0.0 || fill_ns < 0.0) ? $realtime : (act_ns > fill_ns) ? act_ns : fill_ns;
+    reset_exit_cycles = (exit_ns - reset_rise_ns) / clk_period_ns;
+    if (reset_exit_cycles > 4.001) begin
+      fail($sformatf("%s: act_ready and fill_ready not both back within 4 cycles after rst_n rose (%0.2f cycles)", what, reset_exit_cycles));
+    end
+    note($sformatf("%s: rst_n low %0.2f cycles, readies back %0.2f cycles after rst_n rose (act_ready %0.2f, fill_ready %0.2f)",
+                   what, (reset_rise_ns - fall_ns) / clk_period_ns, reset_exit_cycles,
+                   (act_ns - reset_rise_ns) / clk_period_ns, (fill_ns - reset_rise_ns) / clk_period_ns));
+    reset_exit_done = 1;
+
+    // Expect no result until the next enable
+    while (drain_quiet) begin
+      @(negedge clk);
+      if (drain_quiet && drain_valid !== 1'b0) fail($sformatf("%s: drain_valid %b after the core reset, before any enable", what, drain_valid));
+    end
+  endtask
+
+  // Contexts that drain in each PE
+  function automatic int drained_contexts(int pe);
+    return (pe % 2 == 0) ? 2 : 4;
+  endfunction
+
+  task automatic start_drained_adds();
+    for (int p = 0; p < PES; p++) begin
+      for (int c = 0; c < drained_contexts(p); c++) start_context(p, c, make_setup(OP_ADD, 0, 0, 0, 0, 7, 1));
+    end
+  endtask
+
+  // Contexts that forward along every PE, above the drained ones
+  function automatic int chained_context(int k);
+    return drained_contexts(1) + k;
+  endfunction
+
+  // Start two forwarding chains from PE 0 to PE 7
+  // Each chain has one context in every PE. PE 0 takes the stream, PEs 1 to 6 forward what they receive, and PE 7
+  // drains one DOT result for every four tokens, so the chains add little to the drain port.
+  task automatic start_forward_chains();
+    for (int k = 0; k < 2; k++) start_context(PES - 1, chained_context(k), make_setup(OP_DOT, 1, 0, 0, 0, 3, 0));
+    for (int p = PES - 2; p >= 0; p--) begin
+      for (int k = 0; k < 2; k++) begin
+        start_context(p, chained_context(k), make_setup(1 + (p + k) % 3, (p == 0) ? 0 : 1, 1, chained_context(k), 0, 0, 0));
+      end
+    end
+  endtask
+
+  // Reset forwarded traffic, with drained traffic where asked, and check what the reset leaves
+  // A low_cycles of 0 pulls rst_n low around one rising clk edge alone.
+  task automatic reset_traffic(int low_cycles, bit drained, string what, output real exit_cycles);
+    int value;
+    int failures;
+    real before_ns;
+    real after_ns;
+    auto_tokens = 1;
+    start_forward_chains();
+    if (drained) start_drained_adds();
+    wait_cycles(300 + random.range(0, 7));
+    drain_quiet = 1;
+    reset_exit_done = 0;
+    fork
+      watch_core_reset(what);
+    join_none
+    if (low_cycles == 0) begin
+      before_ns = 0.1 * random.range(1, 5);
+      after_ns = 0.1 * random.range(1, 5);
+      note($sformatf("%s: rst_n low from %0.1f ns before a rising clk edge to %0.1f ns after it, %0d results checked so far",
+                     what, before_ns, after_ns, drained_total));
+      core_reset_edge(before_ns, after_ns);
+    end else begin
+      note($sformatf("%s: rst_n low for %0d cycles, %0d results checked so far", what, low_cycles, drained_total));
+      core_reset_pulse(low_cycles);
+    end
+    wait (reset_exit_done);
+    exit_cycles = reset_exit_cycles;
+    apb_retry(0, ADDRESS_ID, 0, 20, value, failures);
+    hold_checks = 1;
+    check_reset_state(what, FIELD_CTRL, FIELD_STATUS);
+    drain_quiet = 0;
+  endtask
+
+  task automatic reset_at_one_edge();
+    real long_exit;
+    real edge_exit[4];
+    int issues[PES];
+    int previous[PES];
+    int total;
+    bit moving;
+    string counts;
+    note("core reset seen at one clk edge, with drained ADD results in every PE and forwarded results along two chains");
+    for (int p = 0; p < PES; p++) begin
+      for (int c = 0; c < drained_contexts(p); c++) fill_rows(p, c * model.region_rows, 8, 0, 0);
+      for (int k = 0; k < 2; k++) fill_rows(p, chained_context(k) * model.region_rows, 1, 2, 0);
+    end
+    wait_fills(20);
+
+    // Compare with a long pulse
+    reset_traffic(6, 1, "long core reset under drained and forwarded traffic", long_exit);
+
+    // Forward alone in the first one-edge pass
+    // Every token makes 24 drained results against one drain transfer per cycle, so the drained contexts hold the
+    // stream to about one token in 24 cycles. Without them the chains run at their credit rate, and forwarded
+    // results leave several PEs at most edges.
+    reset_traffic(0, 0, "one-edge core reset 0 under forwarded traffic alone", edge_exit[0]);
+    for (int pass = 1; pass < 4; pass++) begin
+      reset_traffic(0, 1, $sformatf("one-edge core reset %0d", pass), edge_exit[pass]);
+    end
+
+    // Stall the drain with every PE's contexts started from a quiet stream
+    note("drain stall after the one-edge resets");
+    auto_tokens = 0;
+    while (act_queue.size() > 0 || act_valid) @(negedge clk);
+    wait_cycles(80);
+    drain_mode = 2;
+    start_drained_adds();
+    send_tokens(24, 0);
+    for (int p = 0; p < PES; p++) previous[p] = -1;
+    moving = 1;
+    for (int poll = 0; poll < 20 && moving; poll++) begin
+      wait_cycles(100);
+      moving = 0;
+      for (int p = 0; p < PES; p++) begin
+        reg_read(tile_address(p, FIELD_ISSUE_COUNT), issues[p]);
+        if (issues[p] != previous[p]) moving = 1;
+        previous[p] = issues[p];
+      end
+    end
+    if (moving) fail("drain stall: PEs still issuing with drain_ready low");
+    if (act_ready !== 1'b0) fail("drain stall: act_ready high with every PE stopped");
+
+    // Expect six to nine results from each PE, 51 in all
+    total = 0;
+    counts = "";
+    for (int p = 0; p < PES; p++) begin
+      total += issues[p];
+      counts = {counts, $sformatf(" %0d", issues[p])};
+      if (issues[p] < DRAIN_ENTRIES || issues[p] > DRAIN_ENTRIES + DRAIN_OUTPUT_ENTRIES) begin
+        fail($sformatf("drain stall: pe %0d stopped after %0d results", p, issues[p]));
+      end
+      reg_expect(tile_address(p, FIELD_DRAIN_CREDITS), 0, 'hffffffff, $sformatf("drain stall: pe %0d DRAIN_CREDITS", p));
+    end
+    note($sformatf("drain stall: PEs stopped after%s results, %0d in all", counts, total));
+    if (total != PES * DRAIN_ENTRIES + DRAIN_OUTPUT_ENTRIES) fail($sformatf("drain stall: %0d results issued, expected %0d", total, PES * DRAIN_ENTRIES + DRAIN_OUTPUT_ENTRIES));
+
+    // Release and take every result once
+    drain_mode = 0;
+    wait_quiet("drain stall released", 20000);
+    check_issue_counts("drain stall released");
+    stop_all();
+    check_drain_credits("drain stall released");
+
+    // Forward along both chains again
+    note("forwarding chains after the one-edge resets");
+    start_forward_chains();
+    send_tokens(200, 0);
+    wait_quiet("forwarding chains after the one-edge resets", 20000);
+    check_issue_counts("forwarding chains after the one-edge resets");
+    stop_all();
+    note($sformatf("readies back after rst_n rose: %0.2f cycles after the long pulse, %0.2f %0.2f %0.2f %0.2f after the one-edge pulses",
+                   long_exit, edge_exit[0], edge_exit[1], edge_exit[2], edge_exit[3]));
   endtask
 
   // Pulse the APB reset, and start the next access in the first pclk cycle after it unless one is in progress
