@@ -173,6 +173,11 @@ The record named in the last column gives the cause and the fix wherever a run d
    flat-ref-1, 1b4a713, vpe_tile, "flat timing's port reference on the tile of tile-vtr-signoff-4: the same register as the sign-off helper", , , , , , , checks.rst
    scan-sim-tile-3, 1b4a713, vpe_tile, "scan shift simulation of tile-vtr-signoff-4's netlist (8 chains, PASS)", , , , , , , tile_route.rst
    handoff-tile-2, 1b4a713, vpe_tile, "the tile's 12 hand-off views and manifest from the second rebuild (PASS)", , , , , , , tile_route.rst
+   tile-route-8, db84850, vpe_tile, "third rebuild from RTL on a new machine, routed (12 threads, 1 h 33 min; passes as tile-route-7)", , , , 0, 0 (router), , tile_route.rst
+   tile-eco-5, db84850, vpe_tile, "ECO on tile-route-8 (57 cells, as tile-eco-4)", +5.27, 0, +0.45, 0, 0, , tile_route.rst
+   tile-vtr-8, db84850, vpe_tile, "Vt recovery of tile-eco-5 (leakage 0.11854 to 0.08543 mW)", , , , , , , tile_route.rst
+   tile-signoff-7, db84850 (tile-eco-5), vpe_tile, sign-off (PASS), +5.83, 0, +0.57, 0, 0, "6,365.7", tile_route.rst
+   tile-vtr-signoff-5, db84850 (tile-vtr-8), vpe_tile, sign-off of the vtr variant (PASS), +5.83, 0, +0.57, 0, 0, "6,365.7", tile_route.rst
 
 Runs cluster-eco-repair-1 and cluster-eco-repair-2 give the detailed router's markers after the second pass of the route that stopped, and flat-3 gives setup and hold in func at the slow corner, since its other sessions were not read.
 Runs cluster-place-8 to cluster-cts-8 give the flow's own figures after each stage (after repair for the trees), and cluster-grt-5 the project's reading of the globally routed database with wires estimated from the route guides, over both corners; cluster-cts-6 and cluster-cts-7 went on to global route only until the next tree was ready. Run tile-vtr-4 repeated tile-vtr-3 on unchanged inputs but a comment, and wrote views identical byte for byte.

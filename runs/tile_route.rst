@@ -326,7 +326,7 @@ Its sign-off run is tile-signoff-3 (*Sign-off runs*).
 
 
 Timing ECO on the routed tile (trials on tile-route-3)
------------------------------------------------------
+------------------------------------------------------
 
 The flow's estimate after global route and sign-off's extraction of the routed tile disagree by about 10 ps of setup and 8 ps of hold (tile-route-3: -5.74 ps setup after global route, -15.45 ps and -2.66 ps in tile-signoff-2), so the last misses are mended on the routed database, reading sign-off's own parasitics (``make tile-eco``, ``flow/scripts/tile_eco.tcl``).
 The trials ran on tile-route-3's routed database with tile-signoff-2's SPEF, on three threads beside tile-route-4's detailed route, with the constraints of commit 3df6963 and the script as it stood before that commit (t1, t2) and at it (t3).
@@ -425,3 +425,16 @@ The make run was then stopped, so that the top's detailed route could take fourt
 
 The project's own checks then ran on the recovered tile of this build (``make scan-sim SCAN_LEVEL=tile``, ``make xcheck``, ``make vt-share``, ``make utilization`` and ``make clock-report`` on the vtr variant and tile-vtr-signoff-4's netlist and SS parasitics), beside the top's global route, and all passed: scan shift on the 8 chains (scan-sim-tile-3), the four-state reset, RVT 90.07% and SLVT 6.30% against at least 30% and at most 35%, the rows over the whole core, and clock skew 31.28 ps at SS and 20.74 ps at FF against 58.8 ps.
 ``make handoff-tile`` collected the tile's 12 views with their manifest from the same build (handoff-tile-2).
+
+Third rebuild on a new machine (tile-route-8 to tile-vtr-signoff-5)
+-------------------------------------------------------------------
+
+The build folder was lost with its machine once more, and the tile was rebuilt with ``make tile-closed-abstract TILE_ROUTE_THREADS=12`` from an empty build folder (17:07 UTC), on files unchanged since 6046fd4; the RTL change of this pass is in the top alone.
+It repeated tile-route-7 in every figure read:
+
+- detailed route (tile-route-8, twelve threads, beside testbench runs and a CI run): markers 14,155, 1,933, 1,379, 32, 6, 6, 0 after the passes, in 1 hour 32 minutes 38 seconds (16.3 CPU hours);
+- timing ECO (tile-eco-5): 12 capturing registers, 2 cells for setup, 43 for hold and 0 for slew, setup +5.27 ps at SS and hold +0.45 ps at FF in the ECO session;
+- Vt recovery (tile-vtr-8): standard-cell leakage at TT 0.11854 to 0.08543 mW in the script's sum;
+- sign-off (``make signoff-tile SIGNOFF_TILE_JOBS=5``, beside the top's synthesis to global route, commit db84850): tile-signoff-7 on ``signoff/vpe_tile.toml`` and tile-vtr-signoff-5 on ``signoff/vpe_tile_vtr.toml``, SIGNOFF PASS with 27 and 28 checks, setup +5.83 ps, hold +0.57 ps, power on the workload 9.9465 mW closed and 9.8023 mW recovered, gatesim 24 of 24 with the testbench's new one-edge core reset case, the figures of tile-signoff-6 and tile-vtr-signoff-4.
+
+The closed views were ready 2 hours 23 minutes after the build started (17:07 to 19:30 UTC), 33 minutes more than in the second rebuild, most of it in the detailed route, which shared the machine.
