@@ -7,14 +7,14 @@ Each PE runs six hardware contexts that issue 16-lane INT8 dot products (reduced
 ![Routed cluster top at the outline goal (cluster-route-6, flow of commit 3d7d71f; macros grey)](runs/vpe_cluster_routed.png)
 
 **Status: the tile is signed off; the top is not.**
-The PE tile gives **SIGNOFF PASS** at the specification's outline goal (tile-signoff-3 at commit cd9da07, runs/signoff.rst): 94.176 x 112.860 um (10,629 um2 against 10,650), setup +5.83 ps and hold +0.57 ps over SS, TT and FF in both modes, 27 checks passed, DRC, LVS, IR drop, gatesim, equivalence and mutants among them.
-It is the tile of the committed flow (tile-route-4) after the scripted timing ECO on the routed database (`make tile-eco`, tile-eco-1), which read sign-off's own parasitics and swapped 57 cells to another threshold in place, with nothing added, moved or rerouted (runs/tile_route.rst).
-The Vt recovery ECO on the signed-off tile (`make tile-vtr`, tile-vtr-3 at commit 941dd6f) swapped cells to higher thresholds in place, and its own sign-off configuration gives **SIGNOFF PASS** too (tile-vtr-signoff-1 at commit d236784, `signoff/vpe_tile_vtr.toml`, frozen against the closed tile): leakage on the workload at TT fell from 0.136 to 0.087 mW with setup and hold unchanged, and the tile's hand-off views are built from it (`make handoff-tile`).
-The top at its outline goal is routed with no router marker and is not signed off. It was rebuilt from its placement with the stages' repair of the fifth and sixth passes (runs/cluster_route.rst): 45 ps of hold margin at the tiles' clock pins with the platform's hold buffers for the tree stage's repair, a buffer beside each tile output that keeps under 30 ps of setup, and the global route's repair in its post hook, with hold buffers for its hold repair, a second slew repair on the final guides and hold buffers at the pin where the repair gave up. The global route with the stage's own repair had failed on congestion (cluster-grt-8, GRT-0232); with the repair in the hook it ended with no overflow (cluster-grt-9, commit c82ed4a; cluster-grt-9-hold, commit 0eb89b7), and the detailed route ended with no marker after 21 passes in 2 h 7 min on 14 threads (cluster-route-5). Its sign-off run of the sixth pass (cluster-signoff-5, flow of commit 0eb89b7, after the timing ECO cluster-eco-11, runs/signoff.rst) says OPEN with 26 checks passed, DRC, LVS, routing, macros, IR drop (1.34%), equivalence, gatesim, mutants and the die-area goal among them. Setup passes at every corner in both modes. Against cluster-signoff-4 the FF hold misses fell from 215 endpoints at -15.6 ps to 12 at -16.9 ps, none of them a tile's input: all run from fill distribution stage 1 into feeder 1, and one also misses by 4.5 ps at TT. 32 clock pins of the drain merge and fill distribution are at up to 79.2 ps at TT (173.4 ps on 7 pins before), and 2 data pins of one net at 0.3699 ns (101 pins to 1.712 ns before). Every miss of the top is listed in `signoff/pending` with its figure.
-A repair ECO with new cells on the routed top (`make cluster-eco-repair`) mends these classes; its runs on cluster-route-4 did not complete, since their detailed route stopped twice on a pin without access point (DRT-1231) and a third time with the machine (cluster-eco-repair-1 to -3, commits ded2e6b to 9cc3ca5), and its run on cluster-route-5 (cluster-eco-repair-4: 34 cells new and 8 resized, 1,005 nets to route, 774 of them scan-enable nets whose wires it destroys) had 5,895 markers after its first detailed-route pass (about 85 minutes on six threads) and 5,952 halfway through its second, with no result (runs/cluster_route.rst).
-On a new machine the tile was rebuilt from an empty build folder and repeated every figure, with SIGNOFF PASS at both of its configurations (tile-signoff-5 and tile-vtr-signoff-3, tile flow of 6046fd4 at commit 335ffd3).
-On a second new machine, `make signoff` was started on an empty build folder: the tile repeated every figure again, with SIGNOFF PASS at both configurations (tile-signoff-6 and tile-vtr-signoff-4, commit 5e11402), 2 hours 27 minutes after the start. The top was then rebuilt stage by stage with the fixes for cluster-signoff-5's misses in its flow (clock leaves sized after the tree, 30 ps of hold margin at feeder 1's fill registers, a slew step in the timing ECO, and flat timing's port reference among the top's own registers; runs/cluster_route.rst, seventh pass): its global route (cluster-grt-12) ended with no overflow in 56 minutes, setup 0.00 ps and hold +0.92 ps with the margins, its detailed route (cluster-route-6) ended with no marker after 8 passes in 1 hour 45 minutes on fourteen threads, and the timing ECO read sign-off's parasitics at setup -5.26 ps at SS on 1 endpoint and hold -5.37 ps at FF on 4 (cluster-eco-12; cluster-signoff-5 had -16.9 ps on 12). Its sign-off run (cluster-signoff-6, runs/signoff.rst) passed 26 checks, no slew pin is over the limit any more, and slack (setup -7.72 ps on `scan_out[1]`, hold -5.37 ps at FF on 4 endpoints) and clocks (clock-pin slew 102.44 ps at TT on 10 pins) stay open; its verdict is FAIL only on the electrical row in `signoff/pending` under which nothing failed any more, which is removed. The ECO's new slew step judges the tiles' input pins against a limit that neither the timer nor sign-off applies there, and swapped 62 buffers of the configuration broadcast to LVT for it (runs/cluster_route.rst); it waits for a fix.
-The RTL is frozen (see below).
+The PE tile gives **SIGNOFF PASS** at the specification's outline goal: 94.176 x 112.860 um (10,629 um2 against 10,650), setup +5.83 ps and hold +0.57 ps over SS, TT and FF in both modes, 27 checks passed, DRC, LVS, IR drop, gatesim, equivalence and mutants among them (tile-signoff-7 at commit db84850, runs/tile_route.rst; first in tile-signoff-3 at cd9da07, runs/signoff.rst).
+It is the routed tile after the scripted timing ECO on the routed database (`make tile-eco`, 57 cells swapped to another threshold in place), and its Vt recovery (`make tile-vtr`) gives **SIGNOFF PASS** on its own configuration too (tile-vtr-signoff-5, `signoff/vpe_tile_vtr.toml`): leakage on the workload at TT falls from 0.136 to 0.087 mW with setup and hold unchanged, and the tile's hand-off views are built from it (`make handoff-tile`).
+The tile has been rebuilt from an empty build folder on three machines with the same figures.
+
+The top's RTL changed after its last sign-off: the synchronized core reset is now held low for at least two cycles, so that a `rst_n` pulse that the synchronizer sees at one `clk` edge resets the top in full (commit db84850; *Sonorant-VPE specification*, section RTL freeze; runs/bench.rst). The testbench's `test=core_reset` fails on the RTL before the change and passes after it; the tile is unchanged.
+The top on this RTL is being rebuilt with the flow of commit 3d7d71f: its global route (cluster-grt-13) ended with no overflow in 2 hours 14 minutes, with setup -36.67 ps at SS on the input `drain_ready` into the drain merge's output queue and hold -18.13 ps at FF against the 45 ps margin at the tiles' inputs, and its detailed route (cluster-route-7) had started when this was written (runs/cluster_route.rst, eighth pass). It has no sign-off run yet.
+The last sign-off of the top, on the RTL before the change (cluster-signoff-6, flow of commit 3d7d71f, runs/signoff.rst), passed 26 checks, DRC, LVS, routing, macros, IR drop (1.34%), equivalence, gatesim, mutants and the die-area goal among them, and left slack (setup -7.72 ps on `scan_out[1]`, hold -5.37 ps at FF on 4 endpoints) and clocks (clock-pin slew 102.44 ps at TT on 10 pins) open; every miss of the top is listed in `signoff/pending` with its figure.
+The repair ECO with new cells (`make cluster-eco-repair`, `flow/scripts/cluster_eco_repair.tcl`) is not in the default build; it was written for the routed tops of the flow of commits ded2e6b to 0eb89b7 (its last run, cluster-eco-repair-4, ran at 0eb89b7 on cluster-route-5), and none of its runs completed (runs/cluster_route.rst).
 
 ## Targets and results
 
@@ -24,26 +24,26 @@ The RTL is frozen (see below).
 | Sustained forwarding issue rate, PEs 1 to 7 | 900 or more | 999 | tile-signoff-1, commit 64f27f9 (bench `test=forward`) |
 | Tile setup, all corners | 0 or better | +5.83 ps at SS (`rst_n` into `last_pe`), +42.36 ps TT, +63.21 ps FF | tile-signoff-3, tile flow of 788eb1a with the ECO of 3df6963 |
 | Tile hold, all corners | 0 or better | +0.57 ps FF (a scan input), +3.35 ps TT, +5.92 ps SS | tile-signoff-3 (cd9da07) |
-| Top setup and hold | 0 or better | setup -7.72 ps at SS in func on the output `scan_out[1]` (**miss**, 1 of 181 outputs), +82.9 ps TT, +135.2 ps FF; hold +7.07 ps SS, -0.12 ps TT on 1 endpoint and -5.37 ps FF on 4 endpoints, on a scan path in fill distribution stage 2 (**miss**); cluster-signoff-5 read -16.9 ps FF on 12 | cluster-signoff-6, flow of commit 3d7d71f |
-| Flat timing, both levels | 0 or better | shift passes at both corners; func setup +17.5 ps at SS with the ports referenced among the top's registers; hold -5.4 ps at FF (**miss**, as sign-off reads it) | flat-6, flow of commit 3d7d71f |
+| Top setup and hold | 0 or better | setup -7.72 ps at SS in func on the output `scan_out[1]` (**miss**, 1 of 181 outputs), +82.9 ps TT, +135.2 ps FF; hold +7.07 ps SS, -0.12 ps TT on 1 endpoint and -5.37 ps FF on 4 endpoints, on a scan path in fill distribution stage 2 (**miss**); cluster-signoff-5 read -16.9 ps FF on 12 | cluster-signoff-6, flow of commit 3d7d71f, RTL before db84850 |
+| Flat timing, both levels | 0 or better | shift passes at both corners; func setup +17.5 ps at SS with the ports referenced among the top's registers; hold -5.4 ps at FF (**miss**, as sign-off reads it) | flat-6, flow of commit 3d7d71f, RTL before db84850 |
 | Tile static IR drop | 1.0% | 0.20% (1.42 mV) | tile-signoff-3 (cd9da07) |
-| Top static IR drop | 2.0% | 1.34% (9.40 mV) on VDD at the bump points of the current die | cluster-signoff-6 (3d7d71f) |
+| Top static IR drop | 2.0% | 1.34% (9.40 mV) on VDD at the bump points of the current die | cluster-signoff-6 (3d7d71f, RTL before db84850) |
 | Tile cells, `CONTEXTS` = 6 | about 34,000 planned (setting 48,000, size check at 1.5 times) | 33,938 synthesized, 36,575 placed | tile-signoff-1, commit 64f27f9 |
 | Top's own cells at synthesis | about 32,000 planned (setting 28,000, size check at 1.5 times) | 32,029 | cluster-synth-1, commit eba0302 |
 | Tile outline | 10,650 um2 at most, height 1.2 x width | 94.176 x 112.860 um, 10,629 um2, 61.6% utilized (goal check passes) | tile-signoff-3 (cd9da07) |
-| Top die, channels | 148,800 um2 at most, channels of 10 um at most | 425.744 x 348.952 um, 148,564 um2 (goal check passes), channels 9.808 um as drawn | cluster-signoff-6 (3d7d71f) |
+| Top die, channels | 148,800 um2 at most, channels of 10 um at most | 425.744 x 348.952 um, 148,564 um2 (goal check passes), channels 9.808 um as drawn | cluster-signoff-6 (3d7d71f, RTL before db84850) |
 | Tile clock skew, slow corner | 58.8 ps at port registers (aim 30 ps over every register) | 31.3 ps over every register, 15.5 ps at port registers, clock-pin slew 25.6 ps at TT | tile-signoff-3 (cd9da07) |
-| Top clock skew, slow corner | 58.8 ps at port registers (aim 50 ps) | port-register skew 25.9 ps (passes), 245.2 ps over every register, insertion 572.4 ps; clock-pin slew 102.44 ps at TT on 10 of 13,408 pins (**miss**; 32 pins at 79.2 ps in cluster-signoff-5) | cluster-signoff-6 (3d7d71f) |
+| Top clock skew, slow corner | 58.8 ps at port registers (aim 50 ps) | port-register skew 25.9 ps (passes), 245.2 ps over every register, insertion 572.4 ps; clock-pin slew 102.44 ps at TT on 10 of 13,408 pins (**miss**; 32 pins at 79.2 ps in cluster-signoff-5) | cluster-signoff-6 (3d7d71f, RTL before db84850) |
 | Vt mix per level | RVT 30% or more, SLVT 35% or less | tile RVT 90.07%, SLVT 6.30% after recovery (`make vt-share`); top RVT 91.23%, SLVT 0% after recovery | tile-vtr-3 (941dd6f); cluster-vtr-3 (0eb89b7) |
 | Tile leakage, workload at TT | recovered by the Vt ECO | 0.1357 mW closed, 0.0871 mW recovered (-35.8%); total power 9.95 to 9.80 mW | tile-signoff-3 (cd9da07), tile-vtr-signoff-1 (d236784) |
-| DRC and LVS | clean | tile clean (DRC on 36 of 120 windows); top DRC and LVS clean | tile-signoff-3 (cd9da07); cluster-signoff-6 (3d7d71f) |
+| DRC and LVS | clean | tile clean (DRC on 36 of 120 windows); top DRC and LVS clean | tile-signoff-3 (cd9da07); cluster-signoff-6 (3d7d71f, RTL before db84850) |
 | Coverage of lines and branches | 90% | 100% and 100% at both levels | tile-signoff-1 (64f27f9), CI of 488d109 |
 | Mutants caught | 85%, 70% in control | tile 30 of 30, 19 of 20; top: the mutants check passes with one survivor, in control (PE 6's read arbiter) | bench of 488d109; top in cluster-signoff-5 (0eb89b7) |
 
 ## RTL freeze
 
-The RTL under `rtl/` is frozen at commit 50ae1e4, the last commit that changed it, and the first full pass ran on it.
-A later change to the RTL needs a reason from a report, a review or a failing test, and is recorded in *Sonorant-VPE specification*, section RTL freeze.
+The RTL under `rtl/` was frozen at commit 50ae1e4, and the first full pass ran on it.
+A later change to the RTL needs a reason from a report, a review or a failing test, and is recorded in *Sonorant-VPE specification*, section RTL freeze. One change followed, in the top alone (commit db84850, the core reset held two cycles).
 
 ## Using the repository
 
@@ -69,7 +69,7 @@ You need these tools on the path, as installed on the project's machines: `signo
 | `make handoff` | Collects each level's hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, Vt-share report) into `build/handoff` with a manifest, after `make signoff` |
 | `make unit-pictures`, `make congestion-map` | Placement pictures coloured by unit, and the global router's overflow over a database |
 
-`make ci` passed from a clean clone of commit 0c1a0d4 with an empty `HOME` in 10 minutes 7 seconds, at low priority beside the top's detailed route. Earlier runs: 3d7d71f in 7 minutes 24 seconds and 1bcb472 in 12 minutes 45 seconds beside the top's global route and the tile's detailed route, 96b85f6 in 12 minutes 27 seconds beside the top's repair route, c9036a2 in 13 minutes 34 seconds, 86b87a8 in 13 minutes 45 seconds beside the top's sign-off DRC, c82ed4a in 13 minutes 42 seconds beside two global routes, a45a90f in 8 minutes 46 seconds beside a single-threaded global-route trial, 335ffd3 in 16 minutes 41 seconds at low priority beside the tile's detailed route, 1875f05 in 9 minutes 25 seconds beside the top's sign-off run.
+`make ci` passed from a clean clone of commit db84850 with an empty `HOME` in 17 minutes 59 seconds, at low priority beside the tile's detailed route. Earlier runs: 0c1a0d4 in 10 minutes 7 seconds beside the top's detailed route, 3d7d71f in 7 minutes 24 seconds and 1bcb472 in 12 minutes 45 seconds beside the top's global route and the tile's detailed route, 96b85f6 in 12 minutes 27 seconds beside the top's repair route, c9036a2 in 13 minutes 34 seconds, 86b87a8 in 13 minutes 45 seconds beside the top's sign-off DRC, c82ed4a in 13 minutes 42 seconds beside two global routes, a45a90f in 8 minutes 46 seconds beside a single-threaded global-route trial, 335ffd3 in 16 minutes 41 seconds at low priority beside the tile's detailed route, 1875f05 in 9 minutes 25 seconds beside the top's sign-off run.
 On a 15-core machine with nothing else running, the tile's closed views were ready 1 hour 48 minutes after an empty build began (detailed route 65 minutes on twelve threads, tile-route-5; 1 hour 53 minutes in tile-route-6 on a new machine, with trials beside it), the top was routed 2 hours after them in cluster-route-3 (detailed route 69 minutes on 14 threads) and about 3 hours 50 minutes after its placement in cluster-route-4 (tree 3 minutes, global route with repair 1 hour 39 minutes, detailed route 1 hour 58 minutes), a full sign-off run takes 25 minutes for the tile on four jobs and 36 minutes for the top on ten (runs/tile_route.rst, runs/cluster_route.rst). `make signoff` has not yet been timed as one run.
 Each flow stage is redone when the content of its inputs changes, so a fresh checkout rebuilds every result from committed files.
 Keep `build/` as a link to a folder outside the checkout if you want results to survive a new checkout.
@@ -91,7 +91,7 @@ Keep `build/` as a link to a folder outside the checkout if you want results to 
 These are the misses and the work still to come, each with the record that gives its figure.
 
 - The tile is signed off with thin margins on its input ports: setup +5.83 ps on the reset input, whose 150 ps capture budget the flow alone did not meet (-17.08 ps before the ECO), and hold +0.57 ps at FF on a scan input. Giving the reset input the 300 ps of the chain inputs is the fix at the cause; it changes the SDC, which every stage of the tile reads, so it waits for the next build of the tile. Flat timing with the rebuilt top (flat-4, flat-5) reads no miss at a tile's input; flat-2, on the earlier top, read the tiles' inputs' hold at FF about 7 ps worse than that top's sign-off did through the tile views.
-- Detailed routing took 65 to 69 minutes for the tile (twelve threads, tile-route-5 and tile-route-7) and 2 hours 7 minutes for the latest routed top (14 threads, 21.4 CPU hours, 21 passes, cluster-route-5). `make signoff` has still not run end to end as one command: started on an empty build folder, it had the tile's views after 1 hour 50 minutes, and it was stopped there so that the top's detailed route could take fourteen threads after the tile's sign-off (36 minutes on five jobs); the top's synthesis to global route then took about 1 hour 5 minutes on eight threads (global route 56 minutes, cluster-grt-12, after two runs that stopped on a tool error). With a detailed route of about 2 hours, the ECO and the two top sign-off runs side by side (about 1 hour 30 minutes), the whole build is about 6 hours 40 minutes, over the 6 hours asked.
+- Detailed routing took 65 to 69 minutes for the tile (twelve threads, tile-route-5 and tile-route-7) and 2 hours 7 minutes for the latest routed top (14 threads, 21.4 CPU hours, 21 passes, cluster-route-5). `make signoff` has still not run end to end as one command: started on an empty build folder, it had the tile's views after 1 hour 50 minutes, and it was stopped there so that the top's detailed route could take fourteen threads after the tile's sign-off (36 minutes on five jobs); the top's synthesis to global route then took about 1 hour 5 minutes on eight threads (global route 56 minutes, cluster-grt-12, after two runs that stopped on a tool error). With a detailed route of about 2 hours, the ECO and the two top sign-off runs side by side (about 1 hour 30 minutes), the whole build is about 6 hours 40 minutes, over the 6 hours asked. On the RTL of commit db84850 the tile's views took 2 hours 23 minutes beside testbench and CI runs, and the top's synthesis to global route 2 hours 25 minutes (global route 2 hours 14 minutes in cluster-grt-13, most of it in the incremental routes after its slew repair), so the same build would now take about 8 hours.
 - The top's hold at FF misses by 16.9 ps on 12 endpoints, all from fill distribution stage 1 into feeder 1's held fill registers, and by 4.5 ps at TT on one of them (cluster-signoff-5); the global route's estimate had read none of them under its 5 ps margin, so the flow now repairs them at a 30 ps margin (cluster-cts-13), which no sign-off run has judged yet. The tiles' inputs, which made 197 of cluster-signoff-4's 215 misses, now pass with the 45 ps margin at the tiles' clock pins. The global route with its repair in the post hook had no overflow with the slew repair at 60% of the limit (cluster-grt-9); the same stage at 80% was still in the incremental route of its timing repair after 1 h 45 min (cluster-grt-t4), so how many cells the channels beside the SRAM row can take is not known. The tiles' clock trunk is still routed around the full channels (cluster-route-4: row legs 25 to 114 um longer than their pins' span), and the hold margin covers it; wires laid for the trunk before the global route, or a layer that no signal uses, is the fix at the cause and is not done. The gated clock's clones in chain stage 6 differ by 90 ps at FF where the balance padding evens them at SS, and two scan inputs there took a hold buffer each at the end of the global route (cluster-grt-9-hold); the tree's balance at the fast corner is not done.
 - Slew at the top: no pin is over the slew limit in cluster-signoff-6 (2 pins at 0.3699 ns in cluster-signoff-5), and 10 register clock pins are at up to 102.44 ps against 60 ps at TT (32 at up to 79.2 ps in cluster-signoff-5). The tree stage now sizes the drivers of slow clock leaves (cluster-cts-13: 33 pins over 45 ps before, 2 after), and the timing ECO gives the driver of a net over its slew limit a faster threshold. On cluster-grt-12's guides 40 register clock pins are still over 50 ps, worst 101.7 ps, on leaves whose drivers are BUFx24 already; sizing them again on the guides stopped the next repair on a tool error (EST-0104, cluster-grt-10 and -11), and a split of such a leaf (`flow/scripts/clock_leaf_split.tcl`, tried on the tile's tree) is not in the flow yet. The repair ECO (`make cluster-eco-repair`) routes such leaves again and repairs slew and hold with new cells; on cluster-route-4 its detailed route never completed.
 - The balance padding leaves each SRAM on its free leaf, about 230 ps before its bank registers at SS; the hold repair now covers the read data with a margin (SS hold passes), and the SRAMs' inputs keep 120 ps or more of hold at SS and 28 ps at FF (cluster-signoff-4; plan, Clocking).
