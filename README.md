@@ -4,7 +4,7 @@ Sonorant-VPE is the stream-triggered vector PE cluster of a CGRA inference accel
 Eight hardened PE tiles (`vpe_tile`) sit in a top level (`vpe_cluster`) with one 256 x 128 operand SRAM per PE, a bank feeder per SRAM, an activation and result chain, a drain merge, a fill distribution bus and a 32-bit APB configuration port.
 Each PE runs six hardware contexts that issue 16-lane INT8 dot products (reduced to saturating INT32) and elementwise add, max and ReLU.
 
-![Routed cluster top at the outline goal (cluster-route-6, flow of commit 3d7d71f; macros grey)](runs/vpe_cluster_routed.png)
+![Routed cluster top at the outline goal (cluster-route-7, RTL of commit db84850, flow of commit 3d7d71f; macros grey)](runs/vpe_cluster_routed.png)
 
 **Status: the tile is signed off; the top is not.**
 The PE tile gives **SIGNOFF PASS** at the specification's outline goal: 94.176 x 112.860 um (10,629 um2 against 10,650), setup +5.83 ps and hold +0.57 ps over SS, TT and FF in both modes, 27 checks passed, DRC, LVS, IR drop, gatesim, equivalence and mutants among them (tile-signoff-7 at commit db84850, runs/tile_route.rst; first in tile-signoff-3 at cd9da07, runs/signoff.rst).
@@ -12,7 +12,7 @@ It is the routed tile after the scripted timing ECO on the routed database (`mak
 The tile has been rebuilt from an empty build folder on three machines with the same figures.
 
 The top's RTL changed after its last sign-off: the synchronized core reset is now held low for at least two cycles, so that a `rst_n` pulse that the synchronizer sees at one `clk` edge resets the top in full (commit db84850; *Sonorant-VPE specification*, section RTL freeze; runs/bench.rst). The testbench's `test=core_reset` fails on the RTL before the change and passes after it; the tile is unchanged.
-The top on this RTL is being rebuilt with the flow of commit 3d7d71f: its global route (cluster-grt-13) ended with no overflow in 2 hours 14 minutes, with setup -36.67 ps at SS on the input `drain_ready` into the drain merge's output queue and hold -18.13 ps at FF against the 45 ps margin at the tiles' inputs, and its detailed route (cluster-route-7) ended with no marker after 9 passes in 1 hour 43 minutes on fourteen threads (runs/cluster_route.rst, eighth pass). Its timing ECO (cluster-eco-13) read sign-off's parasitics at setup -49.11 ps at SS on the output `scan_out[2]` and hold -11.07 ps at FF on 13 endpoints after its swaps (`drain_ready` passes on routed wires); its sign-off runs have not run to the end, so the top on this RTL has no sign-off figure.
+The top on this RTL was rebuilt with the flow of commit 3d7d71f: its global route (cluster-grt-13) ended with no overflow in 2 hours 14 minutes, with setup -36.67 ps at SS on the input `drain_ready` into the drain merge's output queue and hold -18.13 ps at FF against the 45 ps margin at the tiles' inputs, and its detailed route (cluster-route-7) ended with no marker after 9 passes in 1 hour 43 minutes on fourteen threads (runs/cluster_route.rst, eighth pass). Its timing ECO (cluster-eco-13) read sign-off's parasitics at setup -49.11 ps at SS on the output `scan_out[2]` and hold -11.07 ps at FF on 13 endpoints after its swaps (`drain_ready` passes on routed wires); its sign-off runs have not run to the end, so the top on this RTL has no sign-off figure.
 The last sign-off of the top, on the RTL before the change (cluster-signoff-6, flow of commit 3d7d71f, runs/signoff.rst), passed 26 checks, DRC, LVS, routing, macros, IR drop (1.34%), equivalence, gatesim, mutants and the die-area goal among them, and left slack (setup -7.72 ps on `scan_out[1]`, hold -5.37 ps at FF on 4 endpoints) and clocks (clock-pin slew 102.44 ps at TT on 10 pins) open; every miss of the top is listed in `signoff/pending` with its figure.
 The repair ECO with new cells (`make cluster-eco-repair`, `flow/scripts/cluster_eco_repair.tcl`) is not in the default build; it was written for the routed tops of the flow of commits ded2e6b to 0eb89b7 (its last run, cluster-eco-repair-4, ran at 0eb89b7 on cluster-route-5), and none of its runs completed (runs/cluster_route.rst).
 
