@@ -185,6 +185,7 @@ The record named in the last column gives the cause and the fix wherever a run d
    cluster-route-7, db84850, vpe_cluster, "detailed route of cluster-grt-13 (14 threads, 9 passes, 1 h 43 min)", , , , 0, 0 (router), , cluster_route.rst
    cluster-eco-13, db84850, vpe_cluster, "ECO on cluster-route-7 with sign-off's parasitics (93 swaps; setup misses on scan_out[2] and scan_out[0], hold into PE 5's drain buffer gates)", -49.11, , -11.07, 0, , , cluster_route.rst
    cluster-vtr-5, db84850, vpe_cluster, "Vt recovery of cluster-eco-13, stopped by hand after 2 minutes (no database)", , , , , , , cluster_route.rst
+   cluster-signoff-7, db84850 (cluster-eco-13), vpe_cluster, "sign-off, partial at the stop (23 checks passed, gatesim 24 of 24; open: slack, clocks incl. port skew 100.13 ps; DRC, mutants, goals not ended)", -51.73, , -11.07, 0, , , cluster_route.rst
 
 Runs cluster-eco-repair-1 and cluster-eco-repair-2 give the detailed router's markers after the second pass of the route that stopped, and flat-3 gives setup and hold in func at the slow corner, since its other sessions were not read.
 Runs cluster-place-8 to cluster-cts-8 give the flow's own figures after each stage (after repair for the trees), and cluster-grt-5 the project's reading of the globally routed database with wires estimated from the route guides, over both corners; cluster-cts-6 and cluster-cts-7 went on to global route only until the next tree was ready. Run tile-vtr-4 repeated tile-vtr-3 on unchanged inputs but a comment, and wrote views identical byte for byte.

@@ -12,7 +12,7 @@ It is the routed tile after the scripted timing ECO on the routed database (`mak
 The tile has been rebuilt from an empty build folder on three machines with the same figures.
 
 The top's RTL changed after its last sign-off: the synchronized core reset is now held low for at least two cycles, so that a `rst_n` pulse that the synchronizer sees at one `clk` edge resets the top in full (commit db84850; *Sonorant-VPE specification*, section RTL freeze; runs/bench.rst). The testbench's `test=core_reset` fails on the RTL before the change and passes after it; the tile is unchanged.
-The top on this RTL was rebuilt with the flow of commit 3d7d71f: its global route (cluster-grt-13) ended with no overflow in 2 hours 14 minutes, with setup -36.67 ps at SS on the input `drain_ready` into the drain merge's output queue and hold -18.13 ps at FF against the 45 ps margin at the tiles' inputs, and its detailed route (cluster-route-7) ended with no marker after 9 passes in 1 hour 43 minutes on fourteen threads (runs/cluster_route.rst, eighth pass). Its timing ECO (cluster-eco-13) read sign-off's parasitics at setup -49.11 ps at SS on the output `scan_out[2]` and hold -11.07 ps at FF on 13 endpoints after its swaps (`drain_ready` passes on routed wires); its sign-off runs have not run to the end, so the top on this RTL has no sign-off figure.
+The top on this RTL was rebuilt with the flow of commit 3d7d71f: its global route (cluster-grt-13) ended with no overflow in 2 hours 14 minutes, with setup -36.67 ps at SS on the input `drain_ready` into the drain merge's output queue and hold -18.13 ps at FF against the 45 ps margin at the tiles' inputs, and its detailed route (cluster-route-7) ended with no marker after 9 passes in 1 hour 43 minutes on fourteen threads (runs/cluster_route.rst, eighth pass). Its timing ECO (cluster-eco-13) read sign-off's parasitics at setup -49.11 ps at SS on the output `scan_out[2]` and hold -11.07 ps at FF on 13 endpoints after its swaps (`drain_ready` passes on routed wires); its sign-off run (cluster-signoff-7) had passed 23 checks by the stop, LVS, equivalence, electrical, IR drop and gatesim (24 of 24, with the new core reset case) among them, and read setup -51.73 ps at SS on `scan_out[2]`, hold -11.07 ps at FF on 13 endpoints, clock-pin slew 97.80 ps at TT on 24 pins and port skew 100.13 ps at SS on one drain merge register; its DRC, mutants and goals had not ended, so it has no verdict.
 The last sign-off of the top, on the RTL before the change (cluster-signoff-6, flow of commit 3d7d71f, runs/signoff.rst), passed 26 checks, DRC, LVS, routing, macros, IR drop (1.34%), equivalence, gatesim, mutants and the die-area goal among them, and left slack (setup -7.72 ps on `scan_out[1]`, hold -5.37 ps at FF on 4 endpoints) and clocks (clock-pin slew 102.44 ps at TT on 10 pins) open; every miss of the top is listed in `signoff/pending` with its figure.
 The repair ECO with new cells (`make cluster-eco-repair`, `flow/scripts/cluster_eco_repair.tcl`) is not in the default build; it was written for the routed tops of the flow of commits ded2e6b to 0eb89b7 (its last run, cluster-eco-repair-4, ran at 0eb89b7 on cluster-route-5), and none of its runs completed (runs/cluster_route.rst).
 
@@ -69,7 +69,7 @@ You need these tools on the path, as installed on the project's machines: `signo
 | `make handoff` | Collects each level's hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, Vt-share report) into `build/handoff` with a manifest, after `make signoff` |
 | `make unit-pictures`, `make congestion-map` | Placement pictures coloured by unit, and the global router's overflow over a database |
 
-`make ci` passed from a clean clone of commit db84850 with an empty `HOME` in 17 minutes 59 seconds, at low priority beside the tile's detailed route. Earlier runs: 0c1a0d4 in 10 minutes 7 seconds beside the top's detailed route, 3d7d71f in 7 minutes 24 seconds and 1bcb472 in 12 minutes 45 seconds beside the top's global route and the tile's detailed route, 96b85f6 in 12 minutes 27 seconds beside the top's repair route, c9036a2 in 13 minutes 34 seconds, 86b87a8 in 13 minutes 45 seconds beside the top's sign-off DRC, c82ed4a in 13 minutes 42 seconds beside two global routes, a45a90f in 8 minutes 46 seconds beside a single-threaded global-route trial, 335ffd3 in 16 minutes 41 seconds at low priority beside the tile's detailed route, 1875f05 in 9 minutes 25 seconds beside the top's sign-off run.
+`make ci` passed from a clean clone of commit 590e1af with an empty `HOME` in 16 minutes 44 seconds, at low priority beside the top's sign-off run. Earlier runs: db84850 in 17 minutes 59 seconds beside the tile's detailed route, 0c1a0d4 in 10 minutes 7 seconds beside the top's detailed route, 3d7d71f in 7 minutes 24 seconds and 1bcb472 in 12 minutes 45 seconds beside the top's global route and the tile's detailed route, 96b85f6 in 12 minutes 27 seconds beside the top's repair route, c9036a2 in 13 minutes 34 seconds, 86b87a8 in 13 minutes 45 seconds beside the top's sign-off DRC, c82ed4a in 13 minutes 42 seconds beside two global routes, a45a90f in 8 minutes 46 seconds beside a single-threaded global-route trial, 335ffd3 in 16 minutes 41 seconds at low priority beside the tile's detailed route, 1875f05 in 9 minutes 25 seconds beside the top's sign-off run.
 On a 15-core machine with nothing else running, the tile's closed views were ready 1 hour 48 minutes after an empty build began (detailed route 65 minutes on twelve threads, tile-route-5; 1 hour 53 minutes in tile-route-6 on a new machine, with trials beside it), the top was routed 2 hours after them in cluster-route-3 (detailed route 69 minutes on 14 threads) and about 3 hours 50 minutes after its placement in cluster-route-4 (tree 3 minutes, global route with repair 1 hour 39 minutes, detailed route 1 hour 58 minutes), a full sign-off run takes 25 minutes for the tile on four jobs and 36 minutes for the top on ten (runs/tile_route.rst, runs/cluster_route.rst). `make signoff` has not yet been timed as one run.
 Each flow stage is redone when the content of its inputs changes, so a fresh checkout rebuilds every result from committed files.
 Keep `build/` as a link to a folder outside the checkout if you want results to survive a new checkout.
