@@ -18,6 +18,7 @@ help:
 	@echo "make tile-route  the PE tile through routing to GDS"
 	@echo "make cluster-route  the cluster top through routing to GDS"
 	@echo "make signoff     both levels to GDS, the sign-off command and the project's own checks"
-	@echo "make xcheck      four-state reset simulation of the RTL"
+	@echo "make xcheck      four-state simulation of the RTL: reset, traffic and forwarding enables"
+	@echo "make rtl-drivers every used RTL net has one driver and no logic loop"
 	@echo "make scan-sim    scan shift simulation (SCAN_LEVEL, SCAN_NETLIST)"
 	@echo "make flat-timing flat timing of the top with its tiles, from the sign-off runs"

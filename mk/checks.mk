@@ -4,7 +4,7 @@ CHECK_DIR := build/checks
 CHECK_OPENROAD = openroad -exit -no_init -no_splash -threads 4
 CHECK_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
-.PHONY: xcheck vt-share utilization clock-report
+.PHONY: xcheck rtl-drivers vt-share utilization clock-report
 
 # Four-state simulation from unknown flops
 # XCHECK_RTL_OVERRIDE names a folder whose files replace the RTL files of the same name.
@@ -35,6 +35,46 @@ xcheck:
 	  echo "xcheck: PASS"; \
 	else \
 	  echo "xcheck: FAIL"; exit 1; \
+	fi
+
+# Drivers of every RTL net
+# Yosys elaborates the design's files from design.json under vpe_cluster, with the clock gate and SRAM cells as
+# black boxes, and 'check -assert' fails on a used net without a driver, a net with two drivers or a logic loop.
+# A bit left without a driver reads 0 in the two-state simulations of the bench, so only this check and the
+# four-state bench see it. RTL_DRIVERS_OVERRIDE names a folder whose files replace the RTL files of the same name.
+RTL_DRIVERS_DIR := $(CHECK_DIR)/rtl_drivers
+RTL_DRIVERS_OVERRIDE ?=
+
+rtl-drivers:
+	@mkdir -p $(RTL_DRIVERS_DIR)
+	@command -v yosys >/dev/null && command -v python3 >/dev/null \
+	  || { echo "rtl-drivers: yosys or python3 not on the path"; echo "rtl-drivers: FAIL"; exit 1; }
+	@if [ -n "$(RTL_DRIVERS_OVERRIDE)" ]; then \
+	  for file in $(RTL_DRIVERS_OVERRIDE)/*.v; do \
+	    grep -q "\"rtl/$$(basename $$file)\"" design.json \
+	      || { echo "rtl-drivers: $$file replaces no RTL file of design.json"; echo "rtl-drivers: FAIL"; exit 1; }; \
+	  done; \
+	fi
+	@files=$$(python3 -c 'import json, os, sys; design = json.load(open("design.json")); override = sys.argv[1]; \
+	  print(" ".join(os.path.join(override, os.path.basename(f)) if override and os.path.exists(os.path.join(override, os.path.basename(f))) else f \
+	  for f in design["files"]))' "$(RTL_DRIVERS_OVERRIDE)") \
+	  || { echo "rtl-drivers: design.json could not be read"; echo "rtl-drivers: FAIL"; exit 1; }; \
+	for file in $$files; do \
+	  [ -f "$$file" ] || { echo "rtl-drivers: $$file is missing"; echo "rtl-drivers: FAIL"; exit 1; }; \
+	  case "$$file" in rtl/*) ;; *) echo "rtl-drivers: rtl/$$(basename $$file) replaced by $$file";; esac; \
+	done; \
+	echo "rtl-drivers: $$(yosys -V 2>&1 | head -n 1)"; \
+	echo "rtl-drivers: $$(echo $$files | wc -w) RTL files under vpe_cluster"; \
+	yosys -l $(RTL_DRIVERS_DIR)/yosys.log -q -p "read_verilog -lib $(XCHECK_CELLS); read_verilog -sv $$files; \
+	  hierarchy -check -top vpe_cluster; proc; check -assert" > /dev/null 2>&1; \
+	status=$$?; \
+	grep -E "^Warning: .*(driver|loop)|^ERROR" $(RTL_DRIVERS_DIR)/yosys.log | sed 's/^/rtl-drivers: /'; \
+	reported=$$(sed -n 's/^Found and reported \([0-9]*\) problems\.$$/\1/p' $(RTL_DRIVERS_DIR)/yosys.log); \
+	if [ $$status -eq 0 ] && [ "$$reported" = "0" ]; then \
+	  echo "rtl-drivers: 0 problems, log in $(RTL_DRIVERS_DIR)/yosys.log"; echo "rtl-drivers: PASS"; \
+	else \
+	  echo "rtl-drivers: yosys exit $$status, $${reported:-no count of} problems, log in $(RTL_DRIVERS_DIR)/yosys.log"; \
+	  echo "rtl-drivers: FAIL"; exit 1; \
 	fi
 
 # Threshold voltage share of one database

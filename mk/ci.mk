@@ -14,9 +14,11 @@ ci:
 	@$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-flow
 	@echo "ci: 2 passed, 0 failed"
 
-# Lock, design, bench and coverage at both levels, and mutants at the top
+# Lock, design, bench and coverage at both levels, mutants at the top, the RTL's drivers and the four-state bench
 ci-function:
 	@mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory rtl-drivers
+	$(MAKE) --no-print-directory xcheck
 	signoff run signoff/vpe_cluster.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/signoff_cluster
 	signoff run signoff/vpe_tile.toml --only lock,design,bench,coverage -j 4 --out $(CI_DIR)/signoff_tile
 

@@ -71,7 +71,8 @@ signoff-checks:
 	  SCAN_NETLIST=$(SIGNOFF_TILE_OUT)/layout/final.v; \
 	name=scan-cluster; run "scan shift, top" $(MAKE) --no-print-directory scan-sim SCAN_LEVEL=cluster \
 	  SCAN_NETLIST=$(SIGNOFF_CLUSTER_OUT)/layout/final.v SCAN_TILE_NETLIST=$(SIGNOFF_TILE_OUT)/layout/final.v; \
-	name=xcheck; run "four-state reset" $(MAKE) --no-print-directory xcheck; \
+	name=rtl-drivers; run "RTL drivers" $(MAKE) --no-print-directory rtl-drivers; \
+	name=xcheck; run "four-state simulation" $(MAKE) --no-print-directory xcheck; \
 	name=vt-tile; run "Vt share, tile" $(MAKE) --no-print-directory vt-share VT_DB=$(SIGNOFF_TILE_ODB) \
 	  VT_REPORT=$(CHECK_DIR)/vt_share_vpe_tile.rpt; \
 	name=vt-cluster; run "Vt share, top" $(MAKE) --no-print-directory vt-share VT_DB=$(SIGNOFF_CLUSTER_ODB) \

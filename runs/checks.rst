@@ -17,22 +17,45 @@ Each check that the project writes was run once on an input that it must reject.
 On the placed top the same check also reports 13,454 unconstrained endpoints, the scan inputs of the top's flops, because the top's chains are not stitched yet.
 CI runs the check on the tile alone, which is stitched.
 
-Four-state reset check
-----------------------
+Four-state check
+----------------
 
 ``make xcheck`` simulates the cluster RTL in Icarus Verilog with the clock gate and SRAM models, starting from unknown flops.
 Both clocks run from time zero (``clk`` at 1.176 ns, ``pclk`` at 5 ns with its edges off the ``clk`` grid), and ``rst_n`` and ``presetn`` are held low for 4 ``pclk`` cycles, which is 15 ``clk`` cycles.
-From four cycles of each clock after the release, every control output of the top and the control outputs of all eight tiles (``act_in_ready``, ``rd_req_valid``, ``res_valid``, ``res_drain``, ``fwd_crd_out_valid``) are sampled at each falling clock edge for 400 ``clk`` cycles.
+From four cycles of each clock after the release, every control output of the top and the control outputs of all eight tiles (``act_in_ready``, ``rd_req_valid``, ``res_valid``, ``res_drain``, ``fwd_crd_out_valid``) are sampled at each falling clock edge until the run ends, at least 400 ``clk`` cycles.
 The drain is stalled for the first 100 of them, after which eight activation tokens, two fill words and three APB accesses are sent.
-On the RTL of commit a7a7a1f it printed::
+Then context 0 of every PE is written as a forwarding context (``MODE`` 0x18: ``DST`` 1, ``DST_CTX`` 1) and enabled while no other context of its PE runs.
+Its ``STATUS`` must read 0x01 (``RUNNING``) in PEs 0 to 6 and 0x12 (``IDLE``, ``ERR_DEST_LAST``) in PE 7; PEs 0 to 6 are then disabled and polled, up to eight reads, until ``STATUS`` reads 0x02 (``IDLE``).
+Every configuration read must return known data and end without ``PSLVERR`` or a time-out, and every configuration write without ``PSLVERR``.
+On the RTL of commit db84850 with the bench of the commit that adds the forwarding enables it printed::
 
     xcheck: 50 of 59 clk control outputs unknown in the first cycle
     xcheck: 8 tokens and 2 fill words taken, ID reads 0x56504501, unmapped write PSLVERR 1
-    xcheck: 400 clk and 94 pclk samples, 0 unknown
+    xcheck: forwarding context 0 enabled in 8 PEs, to run in 7 and to be refused in PE 7, 15 status reads, 0 configuration failures
+    xcheck: 1645 clk and 387 pclk samples, 0 unknown
     XCHECK PASS
 
-The bad input was a copy of ``vpe_drain_merge.v`` whose drain output flag (``output_first``, which drives ``drain_valid``) had its reset removed, passed with ``XCHECK_RTL_OVERRIDE``.
-The check failed at the first sample, and the make target exited with 2::
+The forwarding enables are there for faults that the bench cannot see.
+The bench runs in Verilator, which simulates two states, so a bit left without a driver reads 0 there.
+With the line that ties the shared-destination check's own term to 0 removed from ``vpe_context_table.v`` (``assign same_target[k] = 1'b0;`` in the ``self`` branch), the bit has no driver and reads 0, which is the removed line's value.
+On a copy of the checkout with that change, ``make bench`` passed all twelve runs, with the same cycle counts as on the RTL.
+In four states the bit is high-impedance, the OR of the check's terms is unknown, and so is the check's result at a forwarding enable.
+On that copy (passed with ``XCHECK_RTL_OVERRIDE``) the check failed at the first enable, and the make target exited with 2::
+
+    xcheck: rtl/vpe_context_table.v replaced by /tmp/mut28/vpe_context_table.v
+    xcheck: FAIL read of 0x0004 returned 0x000000X2 with unknown bits
+    xcheck: FAIL PE 0 context 0 STATUS after a forwarding enable reads 0x000000X2, expected 0x00000001
+    ...
+    xcheck: FAIL PE 7 context 0 STATUS after a forwarding enable reads 0x000000X2, expected 0x00000012
+    xcheck: forwarding context 0 enabled in 8 PEs, to run in 7 and to be refused in PE 7, 64 status reads, 79 configuration failures
+    xcheck: 3520 clk and 828 pclk samples, 0 unknown
+    XCHECK FAIL
+
+``ERR_DEST_SHARED`` reads unknown in every PE, and no context starts, since Icarus takes an unknown condition as false; the control outputs stay known.
+``make rtl-drivers`` (below) fails on the same copy.
+CI runs both checks.
+
+Earlier bad inputs: a copy of ``vpe_drain_merge.v`` whose drain output flag (``output_first``, which drives ``drain_valid``) had its reset removed failed at the first sample, and the make target exited with 2::
 
     xcheck: rtl/vpe_drain_merge.v replaced by .../bad_rtl/vpe_drain_merge.v
     xcheck: FAIL drain_tag[0] is x at clk cycle 33 (38.808 ns)
@@ -40,10 +63,35 @@ The check failed at the first sample, and the make target exited with 2::
     xcheck: 400 clk and 94 pclk samples, 800 unknown
     XCHECK FAIL
 
+That output is from the bench before the forwarding enables, on the RTL of commit a7a7a1f.
 A copy of ``vpe_picker.v`` whose ``act_in_ready`` never leaves the unknown state failed on all eight tiles' ``act_in_ready``, and later on a time-out because no token was taken.
 An override folder holding a file with no counterpart in ``rtl/`` fails before compiling.
 
 Only one reset sequence is run, with both resets together. A reset of one domain alone and a pulse of exactly four ``clk`` cycles on ``rst_n`` are not simulated here.
+Only context 0 of each PE is enabled, with no other context running, so the shared-destination check's terms for other contexts are read as known only while their contexts are idle.
+
+RTL drivers
+-----------
+
+``make rtl-drivers`` elaborates the files of ``design.json`` under ``vpe_cluster`` in Yosys, with the clock gate and SRAM models as black boxes, and runs ``check -assert``: a used net without a driver, a net with two drivers or a logic loop fails it, as does a Yosys error or a log without the check's count.
+On the RTL of commit db84850 it printed::
+
+    rtl-drivers: Yosys 0.69+post (git sha1 v0.69, Release, GNU /usr/bin/c++ 14.2.0)
+    rtl-drivers: 21 RTL files under vpe_cluster
+    rtl-drivers: 0 problems, log in build/checks/rtl_drivers/yosys.log
+    rtl-drivers: PASS
+
+On the copy of ``vpe_context_table.v`` without the shared-destination check's own term (``RTL_DRIVERS_OVERRIDE``) it failed, and the make target exited with 2::
+
+    rtl-drivers: Warning: Wire $paramod\vpe_context_table\CONTEXTS=s32'00000000000000000000000000000110.\slot[0].same_target [0] is used but has no driver.
+    ...
+    rtl-drivers: Warning: Wire $paramod\vpe_context_table\CONTEXTS=s32'00000000000000000000000000000110.\slot[5].same_target [5] is used but has no driver.
+    rtl-drivers: ERROR: Found 6 problems in 'check -assert'.
+    rtl-drivers: yosys exit 1, 6 problems, log in build/checks/rtl_drivers/yosys.log
+    rtl-drivers: FAIL
+
+It also failed on a copy of ``vpe_sync.v`` with a loop through two wires (``found logic loop in module vpe_sync``), on one with a second assignment to ``data_out`` (``multiple conflicting drivers``), on one with a port renamed (a Yosys error, no count), on an override file with no counterpart in ``design.json``, and with Yosys off the path.
+Verilator's lint (``--lint-only -Wall``) printed no warning for the same undriven bit, which is why the check uses Yosys.
 
 Vt share
 --------

@@ -1,4 +1,4 @@
-// Four-state reset check
+// Four-state simulation of reset, traffic and forwarding enables
 
 `timescale 1ns/1ps
 
@@ -258,6 +258,77 @@ module vpe_xcheck_tb;
     fill_valid = 1'b0;
   endtask
 
+  // Configuration accesses that must end without an error or a time-out and read known data
+  int config_failures = 0;
+  int config_reads = 0;
+
+  function automatic logic [15:0] context_address(int pe, int index, int field);
+    return 16'(pe * 'h400 + ((index << 4) | field) * 4);
+  endfunction
+
+  task automatic config_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    logic error;
+    bit timed_out;
+    apb_access(1'b1, address, data, ignored, error, timed_out);
+    if (timed_out || error !== 1'b0) begin
+      $display("xcheck: FAIL write of 0x%08h to 0x%04h ended with PSLVERR %b (time-out %b)", data, address, error, timed_out);
+      config_failures++;
+    end
+  endtask
+
+  task automatic config_read(input logic [15:0] address, output logic [31:0] data);
+    logic error;
+    bit timed_out;
+    apb_access(1'b0, address, 32'd0, data, error, timed_out);
+    config_reads++;
+    if (timed_out || error !== 1'b0) begin
+      $display("xcheck: FAIL read of 0x%04h ended with PSLVERR %b (time-out %b)", address, error, timed_out);
+      config_failures++;
+    end
+    if ($isunknown(data)) begin
+      $display("xcheck: FAIL read of 0x%04h returned 0x%08h with unknown bits", address, data);
+      config_failures++;
+    end
+  endtask
+
+  // Enable a forwarding context in every PE, read its status, and disable it again
+  // Context 0 forwards to context 1 of the next PE (MODE 0x18: DST 1, DST_CTX 1, SRC 0, DOT), and no other context
+  // of the PE is enabled, so the enable checks of every term must read known and clear: PEs 0 to 6 start
+  // (STATUS 0x01, RUNNING), and PE 7 refuses the destination (STATUS 0x12, IDLE and ERR_DEST_LAST).
+  localparam int FIELD_CTRL = 0;
+  localparam int FIELD_STATUS = 1;
+  localparam int FIELD_MODE = 2;
+  localparam int IDLE_POLLS = 8;
+  int forward_enables = 0;
+
+  task automatic forward_enable_check(input int pe);
+    logic [31:0] status;
+    logic [31:0] expected;
+    int polls;
+    expected = (pe == 7) ? 32'h12 : 32'h01;
+    config_write(context_address(pe, 0, FIELD_MODE), 32'h18);
+    config_write(context_address(pe, 0, FIELD_CTRL), 32'h1);
+    config_read(context_address(pe, 0, FIELD_STATUS), status);
+    if (status !== expected) begin
+      $display("xcheck: FAIL PE %0d context 0 STATUS after a forwarding enable reads 0x%08h, expected 0x%08h", pe, status, expected);
+      config_failures++;
+    end
+    if (pe == 7)
+      return;
+    forward_enables++;
+    config_write(context_address(pe, 0, FIELD_CTRL), 32'h0);
+    polls = 0;
+    do begin
+      config_read(context_address(pe, 0, FIELD_STATUS), status);
+      polls++;
+    end while (status !== 32'h02 && polls < IDLE_POLLS);
+    if (status !== 32'h02) begin
+      $display("xcheck: FAIL PE %0d context 0 STATUS after the disable reads 0x%08h after %0d polls, expected 0x00000002", pe, status, polls);
+      config_failures++;
+    end
+  endtask
+
   // Reset, then idle and simple traffic
   logic [31:0] read_data;
   logic read_error;
@@ -323,6 +394,12 @@ module vpe_xcheck_tb;
     $display("xcheck: %0d tokens and %0d fill words taken, ID reads 0x%08h, unmapped write PSLVERR %b",
              tokens_taken, fills_taken, id_value, unmapped_error);
 
+    // Forwarding enables in every PE
+    for (int pe = 0; pe < 8; pe++)
+      forward_enable_check(pe);
+    $display("xcheck: forwarding context 0 enabled in 8 PEs, to run in %0d and to be refused in PE 7, %0d status reads, %0d configuration failures",
+             forward_enables, config_reads, config_failures);
+
     // Finish the run
     while (clk_cycles < check_start + RUN_CYCLES)
       @(posedge clk);
@@ -349,6 +426,8 @@ module vpe_xcheck_tb;
       $display("xcheck: FAIL an unmapped write ended without PSLVERR (time-out %b)", unmapped_timed_out);
       failures++;
     end
+    if (config_failures != 0 || forward_enables != 7)
+      failures++;
     if (tokens_taken != TOKENS || fills_taken != 2) begin
       $display("xcheck: FAIL the activation or fill port took too few words");
       failures++;

@@ -55,7 +55,7 @@ You need these tools on the path, as installed on the project's machines: `signo
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: lock, design, bench and coverage at both levels and mutants at the top, the tile through global placement with its placement and floorplan checks, the top's floorplan check and the early constraint check of both levels |
+| `make ci` | The test command that CI runs: lock, design, bench and coverage at both levels and mutants at the top, the RTL driver check and the four-state bench, the tile through global placement with its placement and floorplan checks, the top's floorplan check and the early constraint check of both levels |
 | `make bench` | All twelve testbench runs on the RTL (`make bench RUN=test=ops` for one) |
 | `make tile-route` | The PE tile through routing to GDS, under `build/flow/vpe_tile_route` |
 | `make tile-eco` | The timing ECO on the routed tile, with sign-off's parasitics: threshold swaps in place, as the `eco` variant with its GDS |
@@ -65,7 +65,8 @@ You need these tools on the path, as installed on the project's machines: `signo
 | `make cluster-eco` | The timing ECO on the routed top, with sign-off's parasitics: threshold swaps in place (the tile's script), as the `eco` variant with its GDS |
 | `make cluster-eco-repair` | Repair with new and larger cells on the `eco` variant (a slow tree buffer, long output wires, slew, hold) and a route of the touched nets, as the `repair` variant, which is the closed top that sign-off and the top's Vt recovery take |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, then the project's own checks |
-| `make xcheck` | Four-state simulation of the RTL from unknown flops through reset |
+| `make xcheck` | Four-state simulation of the RTL from unknown flops through reset, traffic on every port and a forwarding enable in every PE, with no unknown control output or read data |
+| `make rtl-drivers` | Yosys's `check -assert` on the elaborated RTL: no used net without a driver, no net with two drivers, no logic loop |
 | `make scan-sim` | Scan shift simulation through every chain of a stitched netlist |
 | `make flat-timing` | Flat timing of the top with all eight tiles, from both sign-off runs |
 | `make vt-share`, `make utilization`, `make clock-report` | Vt share, utilization and clock arrival of a database |
@@ -105,4 +106,4 @@ These are the misses and the work still to come, each with the record that gives
 - Flat timing (`make flat-timing`, ports referenced among the top's own registers) of the repaired and recovered top with the recovered tile (flat-8, runs/checks.rst) passes in func and shift at both corners, with setup +11.4 ps at SS where sign-off reads -30.39 ps on `scan_out[2]`: the two take the output budget's reference from different registers. On the top before the repair, the top's clock report (`make clock-report`) missed its every-register skew of 58.8 ps at 275.5 ps, which the plan sets for the top only as an aim, and the scan shift simulation of both levels passed (scan-sim-top-6); these two were not run on the repaired top.
 - Vt recovery is signed off at the tile only. The top's recovery (`make cluster-vtr`) cut the top's own standard-cell leakage at TT from 0.02114 to 0.01700 mW (-19.6%, the script's sum) with 5,634 swaps and nothing moved on the repaired top (cluster-vtr-7), and its sign-off run (cluster-vtr-signoff-6) passes frozen and 27 other checks and reads the closed top's misses in slack and clocks (runs/signoff.rst). The recovery chooses its swaps in func mode and keeps 17 ps of setup there, because the shift mode's port reference arrives 6.3 ps earlier on the tile; this offset was measured on the tile and is not derived for the top. The Vt-mix goals cannot be given to the sign-off command, which has no figure per threshold, so `make vt-share` judges them.
 - `make handoff` builds the tile's views (`make handoff-tile`) and fails on the top's, which do not exist yet. Release 1.0 is not named, since the top is not signed off.
-- Two mutants survive: one changes the order of reads between contexts, which the interface leaves free, and one changes PE 6's read arbiter in the same way. The clock-gate mutant that zero-delay simulation could not see is now caught by test-enable pulses between the clock's edges (runs/bench.rst).
+- Two mutants survive: one changes the order of reads between contexts, which the interface leaves free, and one changes PE 6's read arbiter in the same way. The clock-gate mutant that zero-delay simulation could not see is now caught by test-enable pulses between the clock's edges (runs/bench.rst). A line removed so that a bit has no driver reads 0 in the bench's two-state simulation; where 0 was the removed line's value, as for the shared-destination check's own term in the context table, only the RTL driver check and the four-state bench see it (runs/checks.rst).
