@@ -75,7 +75,7 @@ You need these tools on the path, as installed on the project's machines: `signo
 | `make unit-pictures`, `make congestion-map` | Placement pictures coloured by unit, and the global router's overflow over a database |
 | `make cluster-closed-picture` | The closed top's layout picture (`runs/vpe_cluster_closed.png`), from the variant that `CLUSTER_VTR_SOURCE` names; `runs/vpe_cluster_routed.png` is the routed top before its ECOs (cluster-route-7) |
 
-`make ci` passed from a clean clone of commit 0d9c4d5 with an empty `HOME` in 17 minutes 59 seconds, at low priority beside the top's two sign-off runs. Earlier runs: 26ea2fb in 17 minutes 13 seconds beside the top's repair route, 590e1af in 16 minutes 44 seconds, db84850 in 17 minutes 59 seconds beside the tile's detailed route, 0c1a0d4 in 10 minutes 7 seconds beside the top's detailed route, 3d7d71f in 7 minutes 24 seconds and 1bcb472 in 12 minutes 45 seconds beside the top's global route and the tile's detailed route, 96b85f6 in 12 minutes 27 seconds beside the top's repair route, c9036a2 in 13 minutes 34 seconds, 86b87a8 in 13 minutes 45 seconds beside the top's sign-off DRC, c82ed4a in 13 minutes 42 seconds beside two global routes, a45a90f in 8 minutes 46 seconds beside a single-threaded global-route trial, 335ffd3 in 16 minutes 41 seconds at low priority beside the tile's detailed route, 1875f05 in 9 minutes 25 seconds beside the top's sign-off run.
+`make ci` passed from a clean clone of commit 12e8418 with an empty `HOME` in 8 minutes 57 seconds, with nothing else running. Earlier runs: 0d9c4d5 in 17 minutes 59 seconds at low priority beside the top's two sign-off runs, 26ea2fb in 17 minutes 13 seconds beside the top's repair route, 590e1af in 16 minutes 44 seconds, db84850 in 17 minutes 59 seconds beside the tile's detailed route, 0c1a0d4 in 10 minutes 7 seconds beside the top's detailed route, 3d7d71f in 7 minutes 24 seconds and 1bcb472 in 12 minutes 45 seconds beside the top's global route and the tile's detailed route, 96b85f6 in 12 minutes 27 seconds beside the top's repair route, c9036a2 in 13 minutes 34 seconds, 86b87a8 in 13 minutes 45 seconds beside the top's sign-off DRC, c82ed4a in 13 minutes 42 seconds beside two global routes, a45a90f in 8 minutes 46 seconds beside a single-threaded global-route trial, 335ffd3 in 16 minutes 41 seconds at low priority beside the tile's detailed route, 1875f05 in 9 minutes 25 seconds beside the top's sign-off run.
 On a 15-core machine with nothing else running, the tile's closed views were ready 1 hour 48 minutes after an empty build began (detailed route 65 minutes on twelve threads, tile-route-5; 1 hour 53 minutes in tile-route-6 on a new machine, with trials beside it), the top was routed 2 hours after them in cluster-route-3 (detailed route 69 minutes on 14 threads) and about 3 hours 50 minutes after its placement in cluster-route-4 (tree 3 minutes, global route with repair 1 hour 39 minutes, detailed route 1 hour 58 minutes), a full sign-off run takes 25 minutes for the tile on four jobs and 36 minutes for the top on ten (runs/tile_route.rst, runs/cluster_route.rst). `make signoff` has not yet been timed as one run.
 Each flow stage is redone when the content of its inputs changes, so a fresh checkout rebuilds every result from committed files.
 Keep `build/` as a link to a folder outside the checkout if you want results to survive a new checkout.
