@@ -6,27 +6,34 @@ CHECK_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
 .PHONY: xcheck rtl-drivers vt-share utilization clock-report
 
+# RTL of the two RTL checks
+# RTL_OVERRIDE names a folder whose files replace the RTL files of the same name, for a check's bad inputs.
+RTL_OVERRIDE ?=
+CHECK_RTL = $(foreach file,$(sort $(wildcard rtl/*.v)),$(or $(wildcard $(RTL_OVERRIDE)/$(notdir $(file))),$(file)))
+CHECK_CELLS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v
+
+# Name each replaced file, and fail on a file that replaces none (the check's name is the argument)
+define check_rtl_override
+	@if [ -n "$(RTL_OVERRIDE)" ]; then \
+	  for file in $(RTL_OVERRIDE)/*.v; do \
+	    [ -f "rtl/$$(basename $$file)" ] || { echo "$(1): $$file replaces no RTL file"; echo "$(1): FAIL"; exit 1; }; \
+	    echo "$(1): rtl/$$(basename $$file) replaced by $$file"; \
+	  done; \
+	fi
+endef
+
 # Four-state simulation from unknown flops
-# XCHECK_RTL_OVERRIDE names a folder whose files replace the RTL files of the same name.
 XCHECK_DIR := $(CHECK_DIR)/xcheck
-XCHECK_RTL_OVERRIDE ?=
-XCHECK_CELLS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v
-XCHECK_RTL = $(foreach file,$(sort $(wildcard rtl/*.v)),$(or $(wildcard $(XCHECK_RTL_OVERRIDE)/$(notdir $(file))),$(file)))
 
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
 	@command -v iverilog >/dev/null && command -v vvp >/dev/null \
 	  || { echo "xcheck: iverilog or vvp not on the path"; echo "xcheck: FAIL"; exit 1; }
-	@if [ -n "$(XCHECK_RTL_OVERRIDE)" ]; then \
-	  for file in $(XCHECK_RTL_OVERRIDE)/*.v; do \
-	    [ -f "rtl/$$(basename $$file)" ] || { echo "xcheck: $$file replaces no RTL file"; echo "xcheck: FAIL"; exit 1; }; \
-	    echo "xcheck: rtl/$$(basename $$file) replaced by $$file"; \
-	  done; \
-	fi
+	$(call check_rtl_override,xcheck)
 	@echo "xcheck: $$(iverilog -V 2>&1 | head -n 1)"
-	@echo "xcheck: compiling $(words $(XCHECK_RTL)) RTL files with the clock gate and SRAM models"
+	@echo "xcheck: compiling $(words $(CHECK_RTL)) RTL files with the clock gate and SRAM models"
 	@iverilog -g2012 -Wall -Wno-timescale -Wno-implicit-dimensions -o $(XCHECK_DIR)/vpe_xcheck_tb.vvp -s vpe_xcheck_tb \
-	  $(XCHECK_CELLS) $(XCHECK_RTL) tb/vpe_xcheck_tb.sv > $(XCHECK_DIR)/compile.log 2>&1 \
+	  $(CHECK_CELLS) $(CHECK_RTL) tb/vpe_xcheck_tb.sv > $(XCHECK_DIR)/compile.log 2>&1 \
 	  || { cat $(XCHECK_DIR)/compile.log; echo "xcheck: FAIL"; exit 1; }
 	@echo "xcheck: compiled, $$(grep -c warning $(XCHECK_DIR)/compile.log) warnings in $(XCHECK_DIR)/compile.log"
 	@set -o pipefail; vvp -n $(XCHECK_DIR)/vpe_xcheck_tb.vvp | tee $(XCHECK_DIR)/xcheck.log \
@@ -38,34 +45,19 @@ xcheck:
 	fi
 
 # Drivers of every RTL net
-# Yosys elaborates the design's files from design.json under vpe_cluster, with the clock gate and SRAM cells as
-# black boxes, and 'check -assert' fails on a used net without a driver, a net with two drivers or a logic loop.
+# Yosys elaborates the RTL under vpe_cluster, with the clock gate and SRAM cells as black boxes, and
+# 'check -assert' fails on a used net without a driver, a net with two drivers or a logic loop.
 # A bit left without a driver reads 0 in the two-state simulations of the bench, so only this check and the
-# four-state bench see it. RTL_DRIVERS_OVERRIDE names a folder whose files replace the RTL files of the same name.
+# four-state bench see it.
 RTL_DRIVERS_DIR := $(CHECK_DIR)/rtl_drivers
-RTL_DRIVERS_OVERRIDE ?=
 
 rtl-drivers:
 	@mkdir -p $(RTL_DRIVERS_DIR)
-	@command -v yosys >/dev/null && command -v python3 >/dev/null \
-	  || { echo "rtl-drivers: yosys or python3 not on the path"; echo "rtl-drivers: FAIL"; exit 1; }
-	@if [ -n "$(RTL_DRIVERS_OVERRIDE)" ]; then \
-	  for file in $(RTL_DRIVERS_OVERRIDE)/*.v; do \
-	    grep -q "\"rtl/$$(basename $$file)\"" design.json \
-	      || { echo "rtl-drivers: $$file replaces no RTL file of design.json"; echo "rtl-drivers: FAIL"; exit 1; }; \
-	  done; \
-	fi
-	@files=$$(python3 -c 'import json, os, sys; design = json.load(open("design.json")); override = sys.argv[1]; \
-	  print(" ".join(os.path.join(override, os.path.basename(f)) if override and os.path.exists(os.path.join(override, os.path.basename(f))) else f \
-	  for f in design["files"]))' "$(RTL_DRIVERS_OVERRIDE)") \
-	  || { echo "rtl-drivers: design.json could not be read"; echo "rtl-drivers: FAIL"; exit 1; }; \
-	for file in $$files; do \
-	  [ -f "$$file" ] || { echo "rtl-drivers: $$file is missing"; echo "rtl-drivers: FAIL"; exit 1; }; \
-	  case "$$file" in rtl/*) ;; *) echo "rtl-drivers: rtl/$$(basename $$file) replaced by $$file";; esac; \
-	done; \
-	echo "rtl-drivers: $$(yosys -V 2>&1 | head -n 1)"; \
-	echo "rtl-drivers: $$(echo $$files | wc -w) RTL files under vpe_cluster"; \
-	yosys -l $(RTL_DRIVERS_DIR)/yosys.log -q -p "read_verilog -lib $(XCHECK_CELLS); read_verilog -sv $$files; \
+	@command -v yosys >/dev/null || { echo "rtl-drivers: yosys not on the path"; echo "rtl-drivers: FAIL"; exit 1; }
+	$(call check_rtl_override,rtl-drivers)
+	@echo "rtl-drivers: $$(yosys -V 2>&1 | head -n 1)"
+	@echo "rtl-drivers: $(words $(CHECK_RTL)) RTL files under vpe_cluster"
+	@yosys -l $(RTL_DRIVERS_DIR)/yosys.log -q -p "read_verilog -lib $(CHECK_CELLS); read_verilog -sv $(CHECK_RTL); \
 	  hierarchy -check -top vpe_cluster; proc; check -assert" > /dev/null 2>&1; \
 	status=$$?; \
 	grep -E "^Warning: .*(driver|loop)|^ERROR" $(RTL_DRIVERS_DIR)/yosys.log | sed 's/^/rtl-drivers: /'; \

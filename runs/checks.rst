@@ -40,7 +40,7 @@ The bench runs in Verilator, which simulates two states, so a bit left without a
 With the line that ties the shared-destination check's own term to 0 removed from ``vpe_context_table.v`` (``assign same_target[k] = 1'b0;`` in the ``self`` branch), the bit has no driver and reads 0, which is the removed line's value.
 On a copy of the checkout with that change, ``make bench`` passed all twelve runs, with the same cycle counts as on the RTL.
 In four states the bit is high-impedance, the OR of the check's terms is unknown, and so is the check's result at a forwarding enable.
-On that copy (passed with ``XCHECK_RTL_OVERRIDE``) the check failed at the first enable, and the make target exited with 2::
+On that copy (passed with ``RTL_OVERRIDE``) the check failed at the first enable, and the make target exited with 2::
 
     xcheck: rtl/vpe_context_table.v replaced by /tmp/mut28/vpe_context_table.v
     xcheck: FAIL read of 0x0004 returned 0x000000X2 with unknown bits
@@ -73,7 +73,7 @@ Only context 0 of each PE is enabled, with no other context running, so the shar
 RTL drivers
 -----------
 
-``make rtl-drivers`` elaborates the files of ``design.json`` under ``vpe_cluster`` in Yosys, with the clock gate and SRAM models as black boxes, and runs ``check -assert``: a used net without a driver, a net with two drivers or a logic loop fails it, as does a Yosys error or a log without the check's count.
+``make rtl-drivers`` elaborates the files of ``rtl/`` under ``vpe_cluster`` in Yosys, as ``make xcheck`` compiles them, with the clock gate and SRAM models as black boxes, and runs ``check -assert``: a used net without a driver, a net with two drivers or a logic loop fails it, as does a Yosys error or a log without the check's count.
 On the RTL of commit db84850 it printed::
 
     rtl-drivers: Yosys 0.69+post (git sha1 v0.69, Release, GNU /usr/bin/c++ 14.2.0)
@@ -81,7 +81,7 @@ On the RTL of commit db84850 it printed::
     rtl-drivers: 0 problems, log in build/checks/rtl_drivers/yosys.log
     rtl-drivers: PASS
 
-On the copy of ``vpe_context_table.v`` without the shared-destination check's own term (``RTL_DRIVERS_OVERRIDE``) it failed, and the make target exited with 2::
+On the copy of ``vpe_context_table.v`` without the shared-destination check's own term (``RTL_OVERRIDE``) it failed, and the make target exited with 2::
 
     rtl-drivers: Warning: Wire $paramod\vpe_context_table\CONTEXTS=s32'00000000000000000000000000000110.\slot[0].same_target [0] is used but has no driver.
     ...
@@ -90,7 +90,7 @@ On the copy of ``vpe_context_table.v`` without the shared-destination check's ow
     rtl-drivers: yosys exit 1, 6 problems, log in build/checks/rtl_drivers/yosys.log
     rtl-drivers: FAIL
 
-It also failed on a copy of ``vpe_sync.v`` with a loop through two wires (``found logic loop in module vpe_sync``), on one with a second assignment to ``data_out`` (``multiple conflicting drivers``), on one with a port renamed (a Yosys error, no count), on an override file with no counterpart in ``design.json``, and with Yosys off the path.
+It also failed on a copy of ``vpe_sync.v`` with a loop through two wires (``found logic loop in module vpe_sync``), on one with a second assignment to ``data_out`` (``multiple conflicting drivers``), on one with a port renamed (a Yosys error, no count), on an override file with no counterpart in ``rtl/``, and with Yosys off the path.
 Verilator's lint (``--lint-only -Wall``) printed no warning for the same undriven bit, which is why the check uses Yosys.
 
 Vt share

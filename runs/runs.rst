@@ -204,6 +204,11 @@ The record named in the last column gives the cause and the fix wherever a run d
    cluster-vtr-signoff-6, 0d9c4d5 (cluster-vtr-7), vpe_cluster, "sign-off of the vtr variant of the repaired top (OPEN: slack, clocks as cluster-signoff-9; 28 passed, frozen among them)", -30.39, , +0.33, 0, 0, "8,493.2", signoff.rst
    flat-8, 26e735d, both, "flat timing of cluster-vtr-signoff-6's top with tile-vtr-signoff-5's tile (passes in func and shift at both corners)", +11.4, 0, +0.3, , , , checks.rst
    cluster-eco-repair-12, 85f02b9+, vpe_cluster, "repair session run again by make after the scripts were tidied; stopped by hand at the start of its route session (no routed database)", , , , , , , cluster_route.rst
+   bench-undriven-1, 40017fd+, vpe_cluster, "make bench on a copy without the shared-destination check's own term in the context table: 12 of 12 pass, cycle counts as on the RTL", , , , , , , checks.rst
+   xcheck-fwd-1, 40017fd+, vpe_cluster, "four-state bench with forwarding enables in every PE on the RTL of db84850: pass (15 status reads, 1,645 clk samples, 0 unknown)", , , , , , , checks.rst
+   xcheck-fwd-2, 40017fd+, vpe_cluster, "the same on the copy without that term: fails as it should (STATUS 0x000000X2 in all 8 PEs, 79 configuration failures)", , , , , , , checks.rst
+   rtl-drivers-1, 40017fd+, vpe_cluster, "Yosys check -assert on the RTL of db84850: pass (0 problems)", , , , , , , checks.rst
+   rtl-drivers-2, 40017fd+, vpe_cluster, "the same on the copy without that term: fails as it should (6 undriven bits); also fails on a loop, a double driver, a renamed port", , , , , , , checks.rst
 
 Runs cluster-eco-repair-1 and cluster-eco-repair-2 give the detailed router's markers after the second pass of the route that stopped, and flat-3 gives setup and hold in func at the slow corner, since its other sessions were not read.
 Runs cluster-place-8 to cluster-cts-8 give the flow's own figures after each stage (after repair for the trees), and cluster-grt-5 the project's reading of the globally routed database with wires estimated from the route guides, over both corners; cluster-cts-6 and cluster-cts-7 went on to global route only until the next tree was ready. Run tile-vtr-4 repeated tile-vtr-3 on unchanged inputs but a comment, and wrote views identical byte for byte.

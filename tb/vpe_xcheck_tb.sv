@@ -262,6 +262,10 @@ module vpe_xcheck_tb;
   int config_failures = 0;
   int config_reads = 0;
 
+  // The register map repeats the reference model's (package vpe_model_pkg), which Icarus Verilog cannot compile.
+  localparam int FIELD_CTRL = 0;
+  localparam int FIELD_STATUS = 1;
+  localparam int FIELD_MODE = 2;
   function automatic logic [15:0] context_address(int pe, int index, int field);
     return 16'(pe * 'h400 + ((index << 4) | field) * 4);
   endfunction
@@ -296,9 +300,6 @@ module vpe_xcheck_tb;
   // Context 0 forwards to context 1 of the next PE (MODE 0x18: DST 1, DST_CTX 1, SRC 0, DOT), and no other context
   // of the PE is enabled, so the enable checks of every term must read known and clear: PEs 0 to 6 start
   // (STATUS 0x01, RUNNING), and PE 7 refuses the destination (STATUS 0x12, IDLE and ERR_DEST_LAST).
-  localparam int FIELD_CTRL = 0;
-  localparam int FIELD_STATUS = 1;
-  localparam int FIELD_MODE = 2;
   localparam int IDLE_POLLS = 8;
   int forward_enables = 0;
 
